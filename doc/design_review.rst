@@ -1,0 +1,143 @@
+============================
+Stint-FDE design review
+============================
+
+1 Scope
+=======
+
+The plan of the block was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each fault below was shown with a failing case. The fixes are part of
+the specification, and the last column names the test or run that covers the
+case.
+
+2 Findings
+==========
+
+The findings of the first review are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With E = 16 the slicer read symbols 199 and 207 of pass 1 in the same
+       cycle as their inverse-frame writes (read-before-write lag 223 cycles,
+       not 221), and some events fell on cycles without a clk_eq edge.
+     - high
+     - Every offset is a function of E and the transform depth, computed at
+       elaboration and rounded to its clock's edge; the rotation is E.
+     - RTL assertions on u_freq, u_time, u_chan and u_wgt; bit-exact
+       comparison with the reference model at E = 8, 16 and 24.
+   * - 2
+     - One product lane for the tail terms gives a regeneration loop of about
+       520 cycles against 288, and the block period is missed.
+     - high
+     - K = ceil(E(E+1)/46) lanes accumulate each tail decision as it arrives.
+     - Schedule calculator figures, bench workload figure block_cycles.
+   * - 3
+     - After reset, block 0 subtracted a tail from unwritten decisions and the
+       weighting read unwritten weights, so outputs depended on memory
+       contents.
+     - high
+     - Valid flags for the taps, the weights and every decision region; no
+       output for a block equalized without valid weights; block 3 is the
+       first sent.
+     - Bench reset runs; gate simulation from random and all-ones starts.
+   * - 4
+     - A toggle crossing to hclk lost an event or made a false one when one
+       side alone was reset.
+     - high
+     - Four-phase snapshot and status handshakes that return to idle from a
+       reset of either side.
+     - Bench reset runs at minimum length in each phase of a transfer.
+   * - 5
+     - Separate insertion budgets for clk_smp and the divided clocks built
+       0.6 to 0.8 ns of skew into the crossings.
+     - high
+     - One insertion budget for all three clocks, the gate delay matched on
+       the free clk_smp branches.
+     - Skew and insertion scripts and the crossing skew report (clock tree
+       stage, not yet built).
+   * - 6
+     - The weights of block b+1 were still being written when its pass 1 read
+       them, and the output tolerance to demapper stalls was overstated.
+     - medium
+     - A frame starts when its inputs are ready and its outputs released;
+       the weight computer trails pass 2's reads and ends before the next
+       pass 1 reads; the output holds the next pass 1 weighting until u_time
+       is drained.
+     - Bench runs with demapper stalls of 40, 300 and 1,000 cycles and with
+       input gaps and bursts.
+   * - 7
+     - Pass 2 added the wrap without removing the previous block's tail.
+     - medium
+     - The accumulators hold minus the previous tail and take the tentative
+       products on top.
+     - Model comparison with echoes reaching the full span.
+   * - 8
+     - A modulation change between blocks made the next block read stored
+       decisions under the new order.
+     - medium
+     - A configuration snapshot per block; each decision region records its
+       modulation.
+     - Bench modulation-change runs at a block boundary and in mid-block.
+   * - 9
+     - The clock trunk was drawn inside the macro row, where no repeater can
+       stand, and a stock tree gave 4.4 to 5.6 ns of insertion.
+     - medium
+     - A hand-placed trunk along the south band with one crossing through the
+       middle channel.
+     - Insertion-delay script at the clock tree stage (not yet built).
+
+3 Second review
+===============
+
+A second reading of the plan gave the cases below. Each was entered here in
+the project's terms, with the check that shows it and its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - A block whose pass 1 starts off the clk_blk phase makes the wrap
+       terms ready one clk_blk period later than pass 2 reads them.
+     - high
+     - Blocks start, and schedule counters resume after a hold, only in
+       phase 0.
+     - RTL assertions on the start phase and on the accumulators' completion
+       at the pass 2 tail points; bench gap and burst runs.
+   * - 11
+     - Burst input after a long demapper hold overwrote the word samples that
+       the estimator still needed.
+     - high
+     - Each ring slot is released in two parts, samples 0 to 223 after pass
+       2's forward frame and the word after the estimator's reads.
+     - Bench runs with full-demand input and demapper stalls.
+   * - 12
+     - The first block equalized with valid weights had a tail built from
+       decisions of a block equalized with unwritten weights.
+     - high
+     - A decision region is valid only if its block was equalized with valid
+       weights; the regenerator and the estimator both use that flag.
+     - Bench reset runs; model comparison of the first blocks after reset.
+   * - 13
+     - A reset of one domain during an acknowledged snapshot could let the
+       other side load configuration bits while they changed.
+     - high
+     - Handshake data comes from holding registers without reset, loaded only
+       on a newly synchronized request.
+     - Bench reset runs in each cycle of a transfer; unit test of the
+       handshakes with each reset alone.

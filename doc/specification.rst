@@ -1,0 +1,545 @@
+==========================
+Stint-FDE specification
+==========================
+
+1 Design
+========
+
+Stint-FDE equalizes one polarization of a fixed-wireless subscriber modem.
+Symbols arrive at 10 MBd in blocks of 256. Symbols 0 to 223 of a block carry
+data and symbols 224 to 255 are a fixed 32-symbol unique word, which also acts
+as the cyclic prefix of the next block. Echoes reach up to 32 + E symbol
+periods, where E is the excess span, so each received block carries
+interference from the previous block's last E data symbols and lacks the
+cyclic wrap of its own last E data symbols.
+
+Every block is equalized in the frequency domain in two passes through one
+256-point transform engine. The first pass removes the previous block's tail
+and gives tentative decisions for the block's last E data symbols. The second
+pass restores the wrap from those decisions and gives the final decisions and
+the soft output that is sent to the demapper. A noise-predictive feedback
+slicer makes the decisions. The channel is estimated from the unique word and
+the final decisions, and the per-bin weights are MMSE weights of that
+estimate.
+
+The block is one flat sky130hd level, ``stint_fde``, with eight OpenRAM
+macros. It runs on an 80 MHz sample clock (clk_smp) and two clocks divided on
+the block, clk_eq (40 MHz) and clk_blk (20 MHz). A 50 MHz fabric clock (hclk),
+asynchronous to the other three, serves the AHB-Lite registers.
+
+2 Figures
+=========
+
+The figures below are shared by every unit. E is the RTL parameter
+``EXCESS_SPAN`` in ``fde_pkg``. Its value is fixed at the first synthesis
+(section 15).
+
+=============================  ===========================================
+Figure                         Value
+=============================  ===========================================
+Block                          256 symbols, data 0 to 223, word 224 to 255
+Excess span E                  8 to 24
+Channel taps                   h[0] to h[L-1], L = 33 + E
+Tail samples                   received samples 0 to E-1
+Tail decisions                 data symbols 224-E to 223
+Tail products per pass         E(E+1)/2
+Regenerator lanes K            ceil(E(E+1)/46)
+Estimator lanes                8
+Block period                   2,048 clk_smp = 1,024 clk_eq = 512 clk_blk
+Input rate                     one sample a symbol, one per 8 clk_smp
+Output                         224 symbols a block
+=============================  ===========================================
+
+The tail term of a decision sequence d is
+
+   T_d[n] = sum over l = n+33 .. 32+E of h[l] x(d[256+n-l]),   n = 0 .. E-1
+
+where x() maps a decision to its constellation point (section 3.3). The
+received block r is the cyclic convolution of h with the transmitted block,
+plus the previous block's tail term and minus the block's own. Pass 1
+therefore equalizes r - T(previous final decisions) and pass 2 equalizes
+r - T(previous final decisions) + T(this block's tentative decisions).
+
+3 Number formats
+================
+
+3.1 Samples
+-----------
+
+Every value is two's complement. A complex word holds I in its low half and Q
+in its high half.
+
+The formats are listed in the table below.
+
+=======================  ==========  ==========================================
+Quantity                 Bits        Scale
+=======================  ==========  ==========================================
+Input sample I, Q        12          as received
+Internal sample I, Q     16          input x 8 (r units)
+Forward frame output     16          DFT / 256
+Channel frame output     16          DFT / 8 of the taps (Hs)
+Channel tap              16          Q2.13 (8,192 is unit gain)
+Estimator tap state      24          Q2.21 (tap = state >> 8)
+Weight I, Q              16          Q2.13
+Inverse frame output     16          r units
+Accumulator (tail)       30          r units / 16
+Soft output I, Q         12          input units
+Noise estimate           8           section 8
+Decision                 8           I index in bits 3:0, Q index in 7:4
+=======================  ==========  ==========================================
+
+Unless stated otherwise, ``>>`` is an arithmetic shift (floor), ``sat16``
+saturates to -32,768 .. 32,767, ``sat12`` to -2,048 .. 2,047, and
+``round(v, k)`` is ``(v + 2^(k-1)) >> k`` for k > 0 and v for k = 0.
+
+3.2 Modulation
+--------------
+
+The modulation order is a two-bit code. Each axis has M levels with index
+q = 0 .. M-1, level v = 2q - M + 1 and point v x 2^s in r units, so the peak
+stays near 8,000 for every order.
+
+The codes are listed in the table below.
+
+=====  =========  ====  ====
+Code   Order      M     s
+=====  =========  ====  ====
+0      QPSK       2     12
+1      16-QAM     4     11
+2      64-QAM     8     10
+3      256-QAM    16    9
+=====  =========  ====  ====
+
+3.3 Unique word
+---------------
+
+Word symbol k (k = 0 .. 31, block symbol 224 + k) is QPSK with I = +4,096 when
+bit k of 0x6B8ED124 is 0 and -4,096 when it is 1, and Q likewise from
+0x2F35C9A6 (v = +1 or -1, s = 12). x() of a word symbol is that point.
+
+4 Transform engine
+==================
+
+4.1 Structure
+-------------
+
+The engine is a 256-point radix-2^2 single-path delay feedback pipeline in
+decimation in frequency. It takes one point per clk_smp cycle in natural order
+and gives the outputs in bit-reversed order: output point t of a frame is bin
+bitrev8(t). It never stalls. Output point t of a frame leaves 256 + p cycles
+after input point t, where p is the engine's pipeline depth (section 15
+gives the measured value). Stage 0 (delay 128) and stage 1 (delay 64) keep
+their delay lines in u_dly0 and u_dly1; stages 2 to 7 use registers.
+
+4.2 Arithmetic
+--------------
+
+Stages are numbered 0 to 7 from the input; stage 2j is a BF_I and stage 2j+1
+a BF_II butterfly of stage pair j. Within a group of size M = 256 / 4^j, with
+i = 0 .. M/4-1 and the four points a0..a3 at positions i, i+M/4, i+M/2 and
+i+3M/4:
+
+1. BF_I pairs the positions i with i+M/2 and i+M/4 with i+3M/4: each gives
+   (a + b) at the lower and (a - b) at the upper position.
+2. The point at position i+3M/4 is multiplied by -j (I' = Q, Q' = -I).
+3. BF_II pairs i with i+M/4 and i+M/2 with i+3M/4 in the same way.
+4. For j = 0, 1, 2 the point at position q M/4 + i (q = 0 .. 3) is multiplied
+   by the twiddle W_M^(i c_q) with c = (0, 2, 1, 3). The next pair then works
+   on each quarter as a group.
+
+Each butterfly output is formed from the 17-bit sum or difference u. A stage
+whose scale bit is set gives ``sat16((u + 1) >> 1)``; otherwise it gives
+``sat16(u)``. The -j rotation is exact, so its Q output may be +32,768 and is
+carried with 17 bits into the BF_II sum. The scale mask depends on the frame kind (section 4.3).
+
+A twiddle W_256^m is (wr, wi) with wr = floor(16384 cos(2 pi m / 256) + 0.5)
+and wi = floor(-16384 sin(2 pi m / 256) + 0.5), computed in double precision;
+W_M^t is W_256^(t 4^j). The product of a point (a, b) and a twiddle is
+``sat16(round(a wr - b wi, 14))`` and ``sat16(round(a wi + b wr, 14))``.
+
+4.3 Frame kinds
+---------------
+
+The engine serves three kinds of frame.
+
+==========  =================================  ============  ==================
+Kind        Input                              Scale mask    Output
+==========  =================================  ============  ==================
+Forward     ring samples, rotated (4.4)        all stages    u_freq (Y)
+Channel     taps h[0..L-1], zeros after        stages 0-2    u_chan (Hs)
+Inverse     weighted bins Z, natural order     none          u_time (z)
+==========  =================================  ============  ==================
+
+An inverse frame swaps I and Q at the engine's input and again at its output,
+so with no stage scaled it gives 256 IDFT(Z). The forward frame gives
+Y = DFT(r) / 256 and the weights carry 1 / H, so the inverse frame's output z
+is the equalized block in r units. The reorder buffers are written at address bitrev8(t) and
+read in natural order.
+
+4.4 Rotation
+------------
+
+A forward frame of either pass takes ring sample (t + E) mod 256 at input
+point t, so the tail samples 0 to E-1 enter last, at points 256-E to 255.
+Because the weights act bin by bin, the inverse frame's output is rotated by
+the same amount: sample n of the block sits at u_time address (n - E) mod 256.
+The reference model applies the rotation exactly as the engine does, since
+it changes the rounding.
+
+The input of a forward frame for sample n is ``r8[n] = 8 x r[n]`` for n >= E
+and ``sat16(r8[n] + (A[n] >> 4))`` for n < E, where A is the regenerator's
+accumulator at the time of the pass (section 7).
+
+5 Weights and weighting
+=======================
+
+5.1 Weight computer
+-------------------
+
+The weight computer (clk_blk) forms one weight per bin per clk_blk cycle from
+the channel frame's output Hs[k] and the noise figure N_h latched with the
+taps (section 6.3):
+
+1. D = min(Hs_I^2 + Hs_Q^2 + N_h, 2^32 - 1), unsigned.
+2. If D = 0, W = 0. Otherwise e = floor(log2 D) and the index i is the eight
+   bits below D's leading one: i = (D >> (e-8)) & 255 for e >= 8, and
+   (D << (8-e)) & 255 otherwise.
+3. recip = (2^25 + 513 + 2i) div (1026 + 4i), a 256-entry table (round of
+   2^23 / (256.5 + i)).
+4. W_I = sat16(sh(Hs_I x recip, e - 8)) and W_Q = sat16(sh(-Hs_Q x recip,
+   e - 8)), where sh(v, k) is round(v, k) for k >= 0 and v x 2^-k for k < 0.
+
+W is then 2^23 conj(Hs) / D in Q2.13, the MMSE weight conj(H) / (|H|^2 + rho)
+in real units, because Hs = 1,024 H for taps in Q2.13.
+
+5.2 Weighting
+-------------
+
+The weighting (clk_eq) reads two bins a clk_eq cycle from u_freq and u_wgt in
+natural order and gives Z[k] = Y[k] W[k]:
+Z_I = sat16(round(Y_I W_I - Y_Q W_Q, 13)) and Z_Q = sat16(round(Y_I W_Q +
+Y_Q W_I, 13)). The products enter the inverse frame one per clk_smp cycle.
+
+6 Channel estimator
+===================
+
+6.1 Algorithm
+-------------
+
+The estimator (clk_blk) identifies the channel over the word span of a block
+by least-mean-squares with a delay of one sample. Its state is L taps of 24
+bits per component (g[l], tap h[l] = g[l] >> 8) and a noise figure N_f (32
+bits, unsigned). Reset clears both.
+
+For block b it uses the received samples n = 224 .. 255 of that block
+(r8[n]) and the known sequence x[m], m = 192-E .. 255: the word for m >= 224,
+and for m < 224 the point of block b's final decision of symbol m under block
+b's modulation if block b was equalized with valid weights, else 0 (the word
+alone).
+
+With c(l, m) = h[l] v_m 2^(s_m - 9) (complex, exact), where x[m] = v_m 2^(s_m):
+
+1. For n = 224 .. 255 in order: eps_n = sat16(r8[n] - (sum over l of
+   c(l, n-l) >> 4)), computed from the taps after the updates of samples up to
+   n-2.
+2. After eps_n, every tap is updated (sat24 saturates to 24 bits): g[l] = sat24(g[l] + ((eps_n conj(v_{n-l})
+   2^(s_{n-l} - 9)) >> mu)), where mu is EST_MU (section 12), per component
+   after the complex product.
+3. N_b = (sum over n of eps_I^2 + eps_Q^2) >> 5, and then
+   N_f = N_f + ((N_b - N_f) >> 2) with a signed difference.
+
+Step 2 for sample n-1 and step 1 for sample n are done in the same sweep over
+the taps: each tap is read for the prediction of sample n and written back
+with the update of sample n-1. 33 sweeps of ceil(L / 8) cycles cover a block.
+
+6.2 Start
+---------
+
+The estimation of block b starts once block b's final decisions are all
+written and the channel frame of block b+1 has taken the taps. Its result is
+taken by the channel frame of block b+2 and applied from block b+3 on. The
+estimator must end before the channel frame of block b+2 (section 9 shows the
+margin). Its reads of the ring's word samples release that part of the slot
+(section 10.2).
+
+6.3 Snapshot at the channel frame
+---------------------------------
+
+A channel frame feeds h[l] = g[l] >> 8 at input point l < L and zero after.
+In the same pass the regenerator latches h[33] .. h[32+E], and the weight
+computer latches N_h = N_f >> 5 together with whether the taps are valid
+(section 10.3). The taps are valid once one estimation has ended since reset.
+
+7 Tail regenerator
+==================
+
+The regenerator (clk_blk) keeps E complex accumulators A[0..E-1] of 30 bits
+per component. For each tail decision d of symbol j = 224-E+m (m = 0 .. E-1)
+and each n = 0 .. m it adds the product c(l, d) = h[l] v 2^(s-9) with
+l = 32+E-m+n, using the taps latched at the latest channel frame (6.3) and the
+modulation of the decision's block. Products are exact and sums wrap at 30
+bits, so their order does not matter. K lanes form K products per clk_blk
+cycle as the slicer delivers the decisions.
+
+The accumulators go through three phases per block:
+
+1. During the previous block's pass 2 sweep they collect minus the products of
+   its final tail decisions, if that block was equalized with valid weights;
+   otherwise they stay zero.
+2. The pass 1 forward frame adds A[n] >> 4 to tail sample n. During the pass 1
+   sweep the accumulators collect plus the products of the tentative tail
+   decisions, if the block itself is equalized with valid weights.
+3. The pass 2 forward frame adds A[n] >> 4 to tail sample n. The accumulators
+   are then cleared.
+
+The regeneration loop, from the last tentative decision to the first pass 2
+transform input that carries the wrap, is at most 288 clk_smp cycles.
+
+8 Slicer
+========
+
+The slicer (clk_eq) sweeps each pass once, one symbol a clk_eq cycle. It reads
+z[n] from u_time at address (n - E) mod 256.
+
+=======  ====================================================  ===============
+Pass     Symbols, in order                                     Positions
+=======  ====================================================  ===============
+1        212-E .. 223                                          12 + E
+2        212-E .. 255, then 0 .. 211-E                         256
+=======  ====================================================  ===============
+
+Each sweep starts with the error history e1..e4 at zero. At each position,
+per component, with the block's modulation (M, s) and the coefficients c1..c4
+of NP_COEF (signed, Q1.6):
+
+1. p = (c1 e1 + c2 e2 + c3 e3 + c4 e4) >> 6 and y = sat16(z - p).
+2. For a data symbol, v = 2 floor(y / 2^(s+1)) + 1 clamped to -(M-1) .. M-1,
+   and the point is v 2^s. For a word symbol the point is the word's.
+3. e = sat16(z - point); then e4 = e3, e3 = e2, e2 = e1, e1 = e.
+
+Only the newest term c1 e1 is inside the one-cycle loop; the older terms are
+formed a cycle ahead.
+
+Each data symbol gives a decision byte (q = (v + M - 1) / 2 for I in bits 3:0
+and Q in bits 7:4). In pass 1 the decisions go to the tentative region of
+u_dec and to the regenerator. In pass 2 they go to the block's final region
+and the tail decisions to the regenerator, and the soft output of each data symbol is written back
+over z at the symbol's u_time address as the word {noise[7:0], Q[11:0],
+I[11:0]} with I = sat12(y_I >> 3), Q = sat12(y_Q >> 3) and noise =
+min(255, (abs(y_I - point_I) + abs(y_Q - point_Q)) >> 4).
+
+9 Frame schedule
+================
+
+9.1 Rules
+---------
+
+The sequencer runs one schedule counter per block in flight, in clk_smp
+cycles from the block's start S. All offsets are functions of E and p computed
+at elaboration, and every event of a divided domain falls on an edge of its
+clock. The counter of a block stops only at its two hold points and only on
+phase 0 of the divider, so the offsets keep their relation to the clk_blk
+phase for which they were computed.
+
+A block b starts (S_b) at the first phase-0 cycle at which all hold:
+
+1. block b is complete in the ring and its configuration snapshot has arrived;
+2. block b-1's counter has reached 2,048.
+
+The second hold point is the start of the pass 1 weighting: it waits until the
+output stream has drained block b-1 from u_time.
+
+Each block takes five frames and two sweeps in the order below. Section 15
+gives the offsets from the RTL.
+
+=====================  ===============================================
+Event                  Rule
+=====================  ===============================================
+Pass 1 forward         S to S+255
+Channel frame          next 256 cycles
+Pass 1 weighting       first read after the last u_freq write that it
+                       must follow, hold point
+Pass 1 inverse         weighting output, 256 points
+Pass 1 sweep           first read after its last read-before-write
+Pass 2 forward         tail points after the accumulators are complete
+Pass 2 weighting       as pass 1
+Pass 2 inverse         weighting output, 256 points
+Weight computer        bin k written after pass 2 has read bin k, last
+                       bin before the next block's pass 1 reads it
+Pass 2 sweep           after the pass 2 inverse frame is written
+Output                 follows the pass 2 sweep's write-backs
+Estimation             section 6.2
+=====================  ===============================================
+
+9.2 Assertions
+--------------
+
+The bench asserts that no read of u_time, u_chan, u_wgt or u_freq comes
+before the write that it must follow, that each accumulator is complete when a
+forward frame reads it, and that the sequencer starts a block only on phase 0.
+
+10 Memories
+===========
+
+10.1 Map
+--------
+
+All eight memories are 1RW+1R macros instantiated at the top level.
+
+========  ====================================  =============================  ==========================
+Instance  Macro                                 Port 0 (read-write)            Port 1 (read)
+========  ====================================  =============================  ==========================
+u_ring    sky130_sram_2kbyte_1rw1r_32x512_8     input writes, estimator reads  forward frame feeder
+                                                (clk_smp)                      (clk_smp)
+u_dly0    sky130_sram_1kbyte_1rw1r_32x256_8     stage 0 delay write            stage 0 delay read
+u_dly1    sky130_sram_1kbyte_1rw1r_32x256_8     stage 1 delay write            stage 1 delay read
+u_freq    sky130_sram_1kbyte_1rw1r_32x256_8     forward frame output           weighting reads (clk_smp)
+u_wgt     sky130_sram_1kbyte_1rw1r_32x256_8     weight computer (clk_blk)      weighting reads (clk_smp)
+u_chan    sky130_sram_1kbyte_1rw1r_32x256_8     channel frame output           weight computer (clk_blk)
+u_time    sky130_sram_1kbyte_1rw1r_32x256_8     inverse frame output, soft     slicer and output stream,
+                                                output write-back              alternate cycles
+u_dec     sky130_sram_1kbyte_1rw1r_8x1024_8     slicer writes (clk_eq)         estimator reads (clk_blk)
+========  ====================================  =============================  ==========================
+
+A read returns data after the macro's falling clock edge, which is captured on
+the next rising edge. A read and a write of one address in the same cycle
+never occur.
+
+10.2 Ring
+---------
+
+u_ring holds two slots of 256 samples (24 bits each, zero-extended); block b
+uses slot b mod 2. A slot is released in two parts. Samples 0 to 223 are
+released when block b's pass 2 forward frame has read them. Samples 224 to
+255 are released when the estimator has read them. The input stalls only when
+it reaches a sample that is not yet released.
+
+The estimator reads the ring on port 0 in phase 3 of the divider; the input
+never writes in phase 3.
+
+10.3 Decision regions and valid flags
+-------------------------------------
+
+u_dec holds four regions of 256 bytes: region 0 and 1 hold final decisions
+(block b uses region b mod 2), region 2 holds tentative decisions, and region
+3 is spare.
+
+A block is equalized with valid weights when the channel frame of the
+previous block had valid taps. rst_smp_n clears that flag, the taps' valid
+flag and every region's record. A final region is valid only if its block was
+equalized with valid weights, and it records the block's modulation. The
+regenerator and the estimator use a decision only under that flag, so the
+design behaves the same from any memory contents after reset. No output is
+sent for a block equalized without valid weights.
+
+After rst_smp_n, with blocks numbered from 0 in order of completion in the
+ring, block 0's final decisions are not valid, the estimation of block 0 uses
+the word alone and makes the taps valid, the channel frame of block 2 is the
+first with valid taps, and block 3 is the first block sent to the output.
+
+11 Streams
+==========
+
+11.1 Input
+----------
+
+The input accepts one sample per transfer on s_axis (I in tdata[11:0], Q in
+tdata[23:12]); s_axis_tuser marks a block's first sample. A sample with tuser
+high starts a block at index 0; the following samples fill indices 1 to 255,
+and the block is complete at index 255. A sample without tuser while no block
+is open is discarded. A sample with tuser while a block is open discards the
+partial block and starts a new one. Each discard increments the framing
+counter (section 12).
+
+s_axis_tready is low in phase 3 of the divider, while the next index is not
+released, and while rst_smp_n or its synchronized release holds the sample
+side in reset.
+
+11.2 Output
+-----------
+
+The output sends the 224 data symbols of each block with valid weights in
+time order 0 to 223 as m_axis_tdata = {noise, Q, I}, with m_axis_tuser on
+symbol 0 and m_axis_tlast on symbol 223. It reads u_time only in the cycles
+that the slicer leaves free and only symbols whose write-back has been made.
+It releases u_time when the last symbol of the block has been accepted.
+
+12 Registers
+============
+
+The registers, their reset values and the AHB-Lite behaviour are given in the
+Stint-FDE interface document. The sample side takes a snapshot of MOD,
+NP_COEF and EST_MU for each block through a four-phase handshake requested
+when the block's first sample is accepted; the block is processed with that
+snapshot throughout, and the estimation of a block uses the snapshot of the
+block being estimated.
+
+The handshake data is sent from holding registers that have no reset and are
+loaded only on a newly synchronized request, so the data is stable for as
+long as the receiver can capture it, whatever either reset does. Status
+(counters and N_f) returns to hclk by the same kind of handshake, requested
+continuously by the register block.
+
+13 Clocks and resets
+====================
+
+13.1 Clocks
+-----------
+
+A two-bit phase counter in clk_smp, reset to 0, drives the enables of two
+integrated clock gates (sky130_fd_sc_hd__sdlclkp_4). clk_eq passes the clk_smp
+rising edges at which the counter becomes 0 or 2, clk_blk those at which it
+becomes 0. The three clocks rise together on every edge at which the counter
+becomes 0; their high time is 6.25 ns.
+
+The clocks are listed in the table below.
+
+===========  ==================================  ========  ==================
+Clock        Source                              Period    Domain
+===========  ==================================  ========  ==================
+clk_smp      port clk_smp                        12.5 ns   transform, buffers,
+                                                           sequencer, streams
+clk_eq       gate output, edges 1 2 5 of clk_smp 25 ns     weighting, slicer
+clk_blk      gate output, edges 1 2 9 of clk_smp 50 ns     estimator, weights,
+                                                           regenerator
+hclk         port hclk                           20 ns     AHB-Lite registers
+clk_scan     port clk_smp (scan mode)            50 ns     every register
+===========  ==================================  ========  ==================
+
+After rst_smp_n is released, the first clk_blk edge is the fourth clk_smp
+edge after the synchronized release and clk_eq's first edge is the second.
+
+13.2 Resets
+-----------
+
+rst_smp_n is asserted asynchronously and released through a two-flop
+synchronizer in clk_smp; the divided domains take the same synchronized
+release, which the timing of clk_smp to the gated clocks covers. hresetn
+resets the register block alone; its release is taken as synchronous to hclk,
+as AHB-Lite requires, and is timed as an input.
+
+==========  ===============  =================================================
+Reset       Minimum length   Effect of this reset alone
+==========  ===============  =================================================
+rst_smp_n   4 clk_smp        datapath, streams and flags cleared; the register
+                             block keeps its values and accepts transfers;
+                             status reads its last values until the first
+                             status transfer after release brings the reset
+                             values
+hresetn     4 hclk           registers return to reset values; blocks that
+                             wait for a snapshot wait until it ends and then
+                             take the reset values; the datapath goes on
+==========  ===============  =================================================
+
+14 Modes
+========
+
+In functional mode test_mode and scan_en are 0. In scan shift mode both are 1:
+the clock gates pass clk_smp through their test enable, the hclk mux selects
+clk_smp, the reset synchronizers are bypassed, and clk_smp at 20 MHz is the
+only clock. The scan ports stand in the RTL with scan_out tied low.
+
+15 Figures from the RTL
+=======================
+
+This section is filled from the first synthesis and the first RTL simulation.

@@ -1,0 +1,60 @@
+// ============================================================================
+// fde_pkg.sv : shared parameters, types and functions
+// ============================================================================
+
+package fde_pkg;
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  localparam int EXCESS_SPAN      = 16;
+  localparam int TAPS             = 33 + EXCESS_SPAN;
+  localparam int TAIL_PRODUCTS    = EXCESS_SPAN * (EXCESS_SPAN + 1) / 2;
+  localparam int TAIL_LANES       = (TAIL_PRODUCTS + 22) / 23;
+  localparam int ESTIMATOR_LANES  = 8;
+  localparam int ESTIMATOR_SWEEP  = (TAPS + ESTIMATOR_LANES - 1) / ESTIMATOR_LANES;
+  localparam int BLOCK_PERIOD     = 2048;
+
+  // ---------------------------------------------------------------------------
+  // Pipeline depths that the schedule is built on
+  // ---------------------------------------------------------------------------
+  localparam int TRANSFORM_DEPTH  = 24;
+  localparam int TRANSFORM_DELAY  = 256 + TRANSFORM_DEPTH;
+  localparam int WEIGHTING_DEPTH  = 12;
+  localparam int WEIGHTS_DEPTH    = 8;
+
+  // ---------------------------------------------------------------------------
+  // Frame kinds
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    FRAME_FORWARD = 2'd0,
+    FRAME_CHANNEL = 2'd1,
+    FRAME_INVERSE = 2'd2
+  } frame_kind_t;
+
+  // ---------------------------------------------------------------------------
+  // Unique word, bit k set means level -1 on that axis
+  // ---------------------------------------------------------------------------
+  localparam logic [31:0] WORD_I = 32'h6B8E_D124;
+  localparam logic [31:0] WORD_Q = 32'h2F35_C9A6;
+
+  // ---------------------------------------------------------------------------
+  // Functions
+  // ---------------------------------------------------------------------------
+  function automatic logic [7:0] bitrev8(input logic [7:0] value);
+    for (int i = 0; i < 8; i++) begin
+      bitrev8[i] = value[7 - i];
+    end
+  endfunction
+
+  // point shift s of a modulation code
+  function automatic logic [3:0] level_shift(input logic [1:0] modulation);
+    level_shift = 4'd12 - 4'(modulation);
+  endfunction
+
+  // levels per axis minus one (M - 1)
+  function automatic logic [3:0] level_top(input logic [1:0] modulation);
+    level_top = 4'((2 << modulation) - 1);
+  endfunction
+
+endpackage
