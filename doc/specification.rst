@@ -44,7 +44,7 @@ Tail samples                   received samples 0 to E-1
 Tail decisions                 data symbols 224-E to 223
 Tail products per pass         E(E+1)/2
 Regenerator lanes K            ceil(E(E+1)/46)
-Estimator lanes                8
+Estimator lanes                ceil(L / 11)
 Block period                   2,048 clk_smp = 1,024 clk_eq = 512 clk_blk
 Input rate                     one sample a symbol, one per 8 clk_smp
 Output                         224 symbols a block
@@ -242,15 +242,16 @@ With c(l, m) = h[l] v_m 2^(s_m - 9) (complex, exact), where x[m] = v_m 2^(s_m):
 1. For n = 224 .. 255 in order: eps_n = sat16(r8[n] - (sum over l of
    c(l, n-l) >> 4)), computed from the taps after the updates of samples up to
    n-2.
-2. After eps_n, every tap is updated (sat24 saturates to 24 bits): g[l] = sat24(g[l] + ((eps_n conj(v_{n-l})
-   2^(s_{n-l} - 9)) >> mu)), where mu is EST_MU (section 12), per component
-   after the complex product.
+2. After eps_n, every tap is updated by sign-data LMS: with u = eps_n >> mu
+   per component (mu is EST_MU, section 12) and sigma the component signs
+   (-1, 0 or +1) of v_{n-l}, g[l] = sat24(g[l] + ((u conj(sigma)) << 3)),
+   where sat24 saturates to 24 bits.
 3. N_b = (sum over n of eps_I^2 + eps_Q^2) >> 5, and then
    N_f = N_f + ((N_b - N_f) >> 2) with a signed difference.
 
 Step 2 for sample n-1 and step 1 for sample n are done in the same sweep over
 the taps: each tap is read for the prediction of sample n and written back
-with the update of sample n-1. 33 sweeps of ceil(L / 8) cycles cover a block.
+with the update of sample n-1. 33 sweeps of ceil(L / lanes) cycles, at most 11, cover a block.
 
 6.2 Start
 ---------
@@ -305,10 +306,12 @@ z[n] from u_time at address (n - E) mod 256.
 Pass     Symbols, in order                                     Positions
 =======  ====================================================  ===============
 1        212-E .. 223                                          12 + E
-2        212-E .. 255, then 0 .. 211-E                         256
+2        212-E .. 223, 244 .. 255, then 0 .. 211-E             236
 =======  ====================================================  ===============
 
-Each sweep starts with the error history e1..e4 at zero. At each position,
+Each sweep starts with the error history e1..e4 at zero. The twelve word
+symbols that pass 2 takes ahead of symbol 0 give the predictor a known
+history across the block boundary. At each position,
 per component, with the block's modulation (M, s) and the coefficients c1..c4
 of NP_COEF (signed, Q1.6):
 
@@ -323,8 +326,9 @@ formed a cycle ahead.
 Each data symbol gives a decision byte (q = (v + M - 1) / 2 for I in bits 3:0
 and Q in bits 7:4). In pass 1 the decisions go to the tentative region of
 u_dec and to the regenerator. In pass 2 they go to the block's final region
-and the tail decisions to the regenerator, and the soft output of each data symbol is written back
-over z at the symbol's u_time address as the word {noise[7:0], Q[11:0],
+and the tail decisions to the regenerator, and the soft output of each symbol is written back
+over z at the symbol's u_time address (the word symbols of the sweep are
+written back too, with the word's point; nothing reads them) as the word {noise[7:0], Q[11:0],
 I[11:0]} with I = sat12(y_I >> 3), Q = sat12(y_Q >> 3) and noise =
 min(255, (abs(y_I - point_I) + abs(y_Q - point_Q)) >> 4).
 

@@ -26,8 +26,8 @@ import numpy as np
 # R5  The weights of block 0 come from no channel frame. The model uses zero
 #     weights. Nothing of block 0 to 2 reaches an output, a tail product or
 #     an estimation, so any value gives the same stream.
-# R6  The pass 2 sweep writes a soft-output word for word symbols as well,
-#     with the word's point. The output stream never reads them.
+# R6  The pass 2 sweep also writes soft-output words for the twelve word
+#     symbols it passes, with the word's point. The output never reads them.
 # R7  The estimation of the newest block waits for the next block's channel
 #     frame, so after N blocks N - 1 estimations have ended.
 # R8  A register write listed for input block k is in the snapshot of block
@@ -273,7 +273,7 @@ def sweep_symbols(pass_number, excess_span):
     first = 212 - excess_span
     if pass_number == 1:
         return list(range(first, DATA))
-    return list(range(first, BLOCK)) + list(range(0, first))
+    return list(range(first, DATA)) + list(range(BLOCK - 12, BLOCK)) + list(range(0, first))
 
 
 def slicer_sweep(z_i, z_q, pass_number, modulation, coefs, excess_span):
@@ -441,8 +441,12 @@ class Estimator:
         return self.noise
 
     def _update(self, eps_i, eps_q, v_i, v_q, shift, mu):
-        step_i = ((eps_i * v_i + eps_q * v_q) << shift) >> mu
-        step_q = ((eps_q * v_i - eps_i * v_q) << shift) >> mu
+        sign_i = np.sign(v_i)
+        sign_q = np.sign(v_q)
+        scaled_i = eps_i >> mu
+        scaled_q = eps_q >> mu
+        step_i = (scaled_i * sign_i + scaled_q * sign_q) << 3
+        step_q = (scaled_q * sign_i - scaled_i * sign_q) << 3
         self.g_i = sat(self.g_i + step_i, 24)
         self.g_q = sat(self.g_q + step_q, 24)
 

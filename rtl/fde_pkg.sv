@@ -11,14 +11,14 @@ package fde_pkg;
   localparam int TAPS             = 33 + EXCESS_SPAN;
   localparam int TAIL_PRODUCTS    = EXCESS_SPAN * (EXCESS_SPAN + 1) / 2;
   localparam int TAIL_LANES       = (TAIL_PRODUCTS + 22) / 23;
-  localparam int ESTIMATOR_LANES  = 8;
+  localparam int ESTIMATOR_LANES  = (TAPS + 10) / 11;
   localparam int ESTIMATOR_SWEEP  = (TAPS + ESTIMATOR_LANES - 1) / ESTIMATOR_LANES;
   localparam int BLOCK_PERIOD     = 2048;
 
   // ---------------------------------------------------------------------------
   // Pipeline depths that the schedule is built on
   // ---------------------------------------------------------------------------
-  localparam int TRANSFORM_DEPTH  = 24;
+  localparam int TRANSFORM_DEPTH  = 18;
   localparam int TRANSFORM_DELAY  = 256 + TRANSFORM_DEPTH;
   localparam int WEIGHTING_DEPTH  = 12;
   localparam int WEIGHTS_DEPTH    = 8;
