@@ -1,0 +1,187 @@
+// ============================================================================
+// fde_output.sv : soft output stream in time order
+// ============================================================================
+
+module fde_output
+  import fde_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]  phase,
+  // verilator lint_on UNUSEDSIGNAL
+
+  input  logic        send_start,
+  input  logic        send_enable,
+  input  logic [8:0]  soft_ready,
+
+  output logic        time_rd_en,
+  output logic [7:0]  time_rd_addr,
+  input  logic [31:0] time_rd_data,
+
+  output logic [31:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic        m_axis_tuser,
+  output logic        m_axis_tlast,
+
+  output logic        drained,
+  output logic [15:0] blocks_sent
+);
+
+  localparam logic [7:0] LAST_SYMBOL    = 8'd223;
+  localparam logic [7:0] ADDRESS_OFFSET = 8'(EXCESS_SPAN);
+
+  // ---------------------------------------------------------------------------
+  // Block
+  // ---------------------------------------------------------------------------
+  logic        sending;
+  logic        reads_left;
+  logic [7:0]  read_symbol;
+  logic        read_issue;
+  logic        pop;
+  logic        block_done;
+
+  assign pop        = m_axis_tvalid && m_axis_tready;
+  assign block_done = pop && m_axis_tlast;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending     <= 1'b0;
+      reads_left  <= 1'b0;
+      read_symbol <= 8'd0;
+      blocks_sent <= 16'd0;
+    end else begin
+      if (send_start && send_enable) begin
+        sending     <= 1'b1;
+        reads_left  <= 1'b1;
+        read_symbol <= 8'd0;
+      end else begin
+        if (block_done) begin
+          sending <= 1'b0;
+        end
+        if (read_issue) begin
+          read_symbol <= read_symbol + 8'd1;
+          if (read_symbol == LAST_SYMBOL) begin
+            reads_left <= 1'b0;
+          end
+        end
+      end
+      if (block_done) begin
+        blocks_sent <= blocks_sent + 16'd1;
+      end
+    end
+  end
+
+  assign drained = !sending;
+
+  // ---------------------------------------------------------------------------
+  // u_time reads
+  // ---------------------------------------------------------------------------
+  // At most two symbols are held between the read and the port, which keeps
+  // one read every other cycle going while the demapper is ready. With both
+  // the stream and the skid register full nothing else is in flight.
+  logic        read_pending;
+  logic        read_pending_user;
+  logic        read_pending_last;
+  logic        captured_valid;
+  logic        captured_user;
+  logic        captured_last;
+  logic [31:0] captured_data;
+  logic        skid_valid;
+  logic        skid_user;
+  logic        skid_last;
+  logic [31:0] skid_data;
+  logic [2:0]  held;
+
+  assign held = 3'(m_axis_tvalid) + 3'(skid_valid) + 3'(read_pending) + 3'(captured_valid);
+
+  assign read_issue   = reads_left && phase[0] && (9'(read_symbol) < soft_ready) && (held < 3'd2);
+  assign time_rd_en   = read_issue;
+  assign time_rd_addr = read_symbol - ADDRESS_OFFSET;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending      <= 1'b0;
+      read_pending_user <= 1'b0;
+      read_pending_last <= 1'b0;
+      captured_valid    <= 1'b0;
+      captured_user     <= 1'b0;
+      captured_last     <= 1'b0;
+    end else begin
+      read_pending      <= read_issue;
+      read_pending_user <= (read_symbol == 8'd0);
+      read_pending_last <= (read_symbol == LAST_SYMBOL);
+      captured_valid    <= read_pending;
+      captured_user     <= read_pending_user;
+      captured_last     <= read_pending_last;
+    end
+  end
+
+  // The read data is valid only around the rising edge that ends the cycle
+  // after the read, so it is captured there without other logic in the path.
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      captured_data <= time_rd_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream register and skid register
+  // ---------------------------------------------------------------------------
+  logic out_free;
+
+  assign out_free = !m_axis_tvalid || m_axis_tready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tuser  <= 1'b0;
+      m_axis_tlast  <= 1'b0;
+      m_axis_tdata  <= 32'd0;
+      skid_valid    <= 1'b0;
+      skid_user     <= 1'b0;
+      skid_last     <= 1'b0;
+      skid_data     <= 32'd0;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tuser  <= skid_user;
+        m_axis_tlast  <= skid_last;
+        m_axis_tdata  <= skid_data;
+        skid_valid    <= 1'b0;
+      end else begin
+        m_axis_tvalid <= captured_valid;
+        if (captured_valid) begin
+          m_axis_tuser <= captured_user;
+          m_axis_tlast <= captured_last;
+          m_axis_tdata <= captured_data;
+        end
+      end
+    end else if (captured_valid) begin
+      skid_valid <= 1'b1;
+      skid_user  <= captured_user;
+      skid_last  <= captured_last;
+      skid_data  <= captured_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // The checks read the reset directly, so that they stay off from the first
+  // edge whatever state the registers start in.
+  // verilator lint_off SYNCASYNCNET
+  always @(posedge clk) begin
+    if (rst_n && send_start) begin
+      start_drained : assert (!sending)
+        else $error("send_start while a block is being sent");
+    end
+    if (rst_n && skid_valid) begin
+      two_held : assert (!captured_valid)
+        else $error("more than two symbols between u_time and the stream");
+    end
+  end
+  // verilator lint_on SYNCASYNCNET
+
+endmodule

@@ -1,0 +1,120 @@
+// ============================================================================
+// sky130_sram_1kbyte_1rw1r_32x256_8.v : behavioural model of the OpenRAM macro
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+  clk0,
+  csb0,
+  web0,
+  wmask0,
+  addr0,
+  din0,
+  dout0,
+  clk1,
+  csb1,
+  addr1,
+  dout1
+);
+
+  parameter WORDS      = 256;
+  parameter WIDTH      = 32;
+  parameter ADDRESS    = 8;
+  parameter MASKS      = 4;
+  parameter READ_DELAY = 3;
+  parameter HOLD_DELAY = 1;
+
+  input                clk0;
+  input                csb0;
+  input                web0;
+  input  [MASKS-1:0]   wmask0;
+  input  [ADDRESS-1:0] addr0;
+  input  [WIDTH-1:0]   din0;
+  output [WIDTH-1:0]   dout0;
+  input                clk1;
+  input                csb1;
+  input  [ADDRESS-1:0] addr1;
+  output [WIDTH-1:0]   dout1;
+
+  reg    [WIDTH-1:0]   memory [0:WORDS-1];
+  reg    [WIDTH-1:0]   dout0;
+  reg    [WIDTH-1:0]   dout1;
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+  reg                  csb0_q;
+  reg                  web0_q;
+  reg    [MASKS-1:0]   wmask0_q;
+  reg    [ADDRESS-1:0] addr0_q;
+  reg    [WIDTH-1:0]   din0_q;
+  reg                  csb1_q;
+  reg    [ADDRESS-1:0] addr1_q;
+  realtime             latch0_time;
+  realtime             latch1_time;
+  integer              byte_index;
+
+  always @(posedge clk0) begin
+    csb0_q      <= csb0;
+    web0_q      <= web0;
+    wmask0_q    <= wmask0;
+    addr0_q     <= addr0;
+    din0_q      <= din0;
+    latch0_time <= $realtime;
+  end
+
+  always @(posedge clk1) begin
+    csb1_q      <= csb1;
+    addr1_q     <= addr1;
+    latch1_time <= $realtime;
+  end
+
+  // The outputs are unknown from shortly after each rising edge until the
+  // read data arrives, as in the macro's own model.
+  always @(posedge clk0) begin
+    dout0 <= #(HOLD_DELAY) {WIDTH{1'bx}};
+  end
+
+  always @(posedge clk1) begin
+    dout1 <= #(HOLD_DELAY) {WIDTH{1'bx}};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port 0 write and read
+  // ---------------------------------------------------------------------------
+  always @(negedge clk0) begin
+    if (!csb0_q && !web0_q) begin
+      for (byte_index = 0; byte_index < MASKS; byte_index = byte_index + 1) begin
+        if (wmask0_q[byte_index]) begin
+          memory[addr0_q][byte_index * 8 +: 8] = din0_q[byte_index * 8 +: 8];
+        end
+      end
+    end
+    if (!csb0_q && web0_q) begin
+      dout0 <= #(READ_DELAY) memory[addr0_q];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port 1 read
+  // ---------------------------------------------------------------------------
+  always @(negedge clk1) begin
+    if (!csb1_q) begin
+      dout1 <= #(READ_DELAY) memory[addr1_q];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Collision check
+  // ---------------------------------------------------------------------------
+  // A read of port 1 and a write of port 0 latched on the same edge meet in
+  // the array at the falling edge, where the result is undefined.
+  always @(negedge clk1) begin
+    if (!csb1_q && !csb0_q && !web0_q && latch0_time == latch1_time) begin
+      assert (addr0_q != addr1_q)
+        else $error("%m: read and write of address %0d in the same cycle", addr1_q);
+    end
+  end
+
+endmodule
