@@ -83,9 +83,11 @@ Offset  Name        Access  Reset        Fields
 
 irq is high while any enabled bit of IRQ_STATUS is set. A status bit is set
 when a status transfer shows its counter increased by 1 to 32,767 since the
-previous transfer; a decrease (a reset of the sample side alone) sets
-nothing, and the first transfer after hresetn only loads the reference. When
-a write clears a bit in the same cycle as an event sets it, the bit is set.
+previous transfer. The first transfer after hresetn and the first after a
+reset of the sample side only load the reference, so a reset of either side
+sets nothing, whatever the counts were. The sample side marks the first
+transfer after its reset with a flag that it sends with the counters. When a
+write clears a bit in the same cycle as an event sets it, the bit is set.
 
 MOD, NP_COEF and EST_MU are taken by each block through the configuration
 snapshot (specification section 12), so a write applies from the first block

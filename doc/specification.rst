@@ -371,16 +371,57 @@ Pass 2 inverse         weighting output, 256 points
 Weight computer        bin k written after pass 2 has read bin k, last
                        bin before the next block's pass 1 reads it
 Pass 2 sweep           after the pass 2 inverse frame is written
-Output                 follows the pass 2 sweep's write-backs
+Output                 follows the pass 2 sweep's write-backs, then
+                       one symbol a cycle (9.2)
 Estimation             section 6.2
 =====================  ===============================================
 
-9.2 Assertions
+Elaboration stops with an error when a margin of the schedule is negative.
+The margins include the drain of the output before the next block's hold
+point, so with a ready demapper the block period is 2,048 cycles at every E.
+
+9.2 Completion bounds
+---------------------
+
+Three units end at times that the schedule takes from bounds rather than from
+fixed offsets.
+
+The regenerator's accumulators are complete at most R clk_smp cycles after
+the first cycle of the last tail decision of a sweep, where
+
+   R = max over lanes l of ( 4 W_l - 2 (E - 1 - max(l, 2)) + 7 )
+
+and W_l is the number of products of lane l, the sum of E - n over its
+accumulators n. A decision reaches the lanes at most 6 cycles after the slicer
+presents it, and complete rises one cycle after the clk_blk cycle of the last
+product. Lane l starts with decision l, but not before decision 2 arrives,
+because the lanes start one clk_blk cycle after decision 0 opens the sweep.
+Decisions come two a clk_blk cycle and a lane forms one product a clk_blk
+cycle, so a lane never waits once it has started. R is reached when the last
+decision arrives just after a clk_blk edge.
+
+An estimation ends (done) at most 33 ESTIMATOR_SWEEP + ESTIMATOR_DEPTH clk_blk
+cycles after its start (ESTIMATOR_DURATION in ``fde_pkg``). It starts in the phase-0 cycle that follows the phase-3 cycle at
+which both conditions of section 6.2 hold, and it must end before the channel
+frame of block b+2 starts to feed taps.
+
+The output reads u_time in odd phases while the pass 2 sweep runs. Once the
+sweep has written back symbol 211-E, its last, the slicer reads no more and
+the output reads one symbol a cycle. With a ready demapper, drained rises
+17 + E cycles after that write-back: 13 + E reads and 4 cycles from the last
+read.
+
+Section 15 gives R, the margins and the offsets for E = 8, 16 and 24.
+
+9.3 Assertions
 --------------
 
 The bench asserts that no read of u_time, u_chan, u_wgt or u_freq comes
 before the write that it must follow, that each accumulator is complete when a
-forward frame reads it, and that the sequencer starts a block only on phase 0.
+forward frame reads it, that the slicer and the output never read u_time in
+one cycle, and that the sequencer starts a block only on phase 0. The
+assertions are off while the synchronized sample-side reset is asserted, so
+they hold from any start state.
 
 10 Memories
 ===========
@@ -498,17 +539,17 @@ becomes 0; their high time is 6.25 ns.
 
 The clocks are listed in the table below.
 
-===========  ==================================  ========  ==================
-Clock        Source                              Period    Domain
-===========  ==================================  ========  ==================
-clk_smp      port clk_smp                        12.5 ns   transform, buffers,
-                                                           sequencer, streams
-clk_eq       gate output, edges 1 2 5 of clk_smp 25 ns     weighting, slicer
-clk_blk      gate output, edges 1 2 9 of clk_smp 50 ns     estimator, weights,
-                                                           regenerator
-hclk         port hclk                           20 ns     AHB-Lite registers
-clk_scan     port clk_smp (scan mode)            50 ns     every register
-===========  ==================================  ========  ==================
+===========  ===================================  ========  ==================
+Clock        Source                               Period    Domain
+===========  ===================================  ========  ==================
+clk_smp      port clk_smp                         12.5 ns   transform, buffers,
+                                                            sequencer, streams
+clk_eq       gate output, edges 1 2 5 of clk_smp  25 ns     weighting, slicer
+clk_blk      gate output, edges 1 2 9 of clk_smp  50 ns     estimator, weights,
+                                                            regenerator
+hclk         port hclk                            20 ns     AHB-Lite registers
+clk_scan     port clk_smp (scan mode)             50 ns     every register
+===========  ===================================  ========  ==================
 
 After rst_smp_n is released, the first clk_blk edge is the fourth clk_smp
 edge after the synchronized release and clk_eq's first edge is the second.
@@ -522,18 +563,26 @@ release, which the timing of clk_smp to the gated clocks covers. hresetn
 resets the register block alone; its release is taken as synchronous to hclk,
 as AHB-Lite requires, and is timed as an input.
 
+The minimum lengths and the effects of each reset alone are listed in the
+table below.
+
 ==========  ===============  =================================================
 Reset       Minimum length   Effect of this reset alone
 ==========  ===============  =================================================
-rst_smp_n   4 clk_smp        datapath, streams and flags cleared; the register
+rst_smp_n   8 clk_smp        datapath, streams and flags cleared; the register
                              block keeps its values and accepts transfers;
                              status reads its last values until the first
                              status transfer after release brings the reset
-                             values
+                             values, which sets no interrupt event
 hresetn     4 hclk           registers return to reset values; blocks that
                              wait for a snapshot wait until it ends and then
                              take the reset values; the datapath goes on
 ==========  ===============  =================================================
+
+Each reset must outlast the other side's answer to the handshake signals
+that it drops, which takes three edges of the other side's clock (two
+synchronizer flops and the register behind them) and so at most 60 ns for
+rst_smp_n and 37.5 ns for hresetn at the clocks of section 13.1.
 
 14 Modes
 ========
@@ -546,4 +595,73 @@ only clock. The scan ports stand in the RTL with scan_out tied low.
 15 Figures from the RTL
 =======================
 
-This section is filled from the first synthesis and the first RTL simulation.
+The figures below are taken from the RTL. The figures of the first synthesis
+and of the first RTL simulation are added to this section when they exist.
+
+15.1 Unit timing
+----------------
+
+The schedule is built on the unit timing constants of ``fde_pkg`` listed in the
+table below, in clk_smp cycles unless stated otherwise, for E = 16. Each one
+follows its unit's RTL.
+
+=================  =====  ===================================================
+Constant           Value  Meaning
+=================  =====  ===================================================
+TRANSFORM_DEPTH    18     engine pipeline depth p (section 4.1)
+WEIGHTING_DEPTH    12     weighting start to the product of bin 0
+WEIGHTS_DEPTH      8      clk_blk cycles from the u_chan read of a bin to its
+                          u_wgt write
+WEIGHTS_LEAD       7      weight computer start to the first u_chan read
+SLICER_LEAD        2      sweep start to the first u_time read
+SLICER_DECISION    8      u_time read to its tail decision
+SLICER_WRITE       9      u_time read to its write-back and u_dec write
+REGENERATOR_DEPTH  7      constant term of R (section 9.2)
+ESTIMATOR_DEPTH    55     clk_blk cycles of an estimation beyond its 33
+                          sweeps, ESTIMATOR_LANES x ESTIMATOR_SWEEP + 5
+                          (49 at E = 8, 65 at E = 24)
+OUTPUT_DEPTH       4      last u_time read of a block to drained
+=================  =====  ===================================================
+
+15.2 Schedule
+-------------
+
+The offsets from the block start S are listed in the table below for the
+three ends and the middle of the span range. ``scripts/schedule.py`` computes
+them as the sequencer's constant functions do and prints every margin.
+
+===========================================  ======  ======  ======
+Offset (clk_smp cycles from S)               E = 8   E = 16  E = 24
+===========================================  ======  ======  ======
+Pass 1 forward, first input point            4       4       4
+Channel frame                                260     260     260
+Pass 1 weighting (hold point)                504     504     504
+Pass 1 inverse                               516     516     516
+Pass 1 sweep                                 1012    1020    1012
+Last tentative tail decision                 1060    1084    1092
+Accumulators complete                        1129    1165    1163
+Pass 2 forward                               882     926     932
+Weight computer                              1348    1392    1396
+Pass 2 weighting                             1384    1428    1432
+Pass 2 inverse                               1396    1440    1444
+Pass 2 sweep                                 1924    1968    1972
+Last write-back of the pass 2 sweep          2405    2449    2453
+Output drained                               2430    2482    2494
+Estimation start                             2568    2568    2568
+===========================================  ======  ======  ======
+
+The margins that limit the schedule are listed in the table below. The
+others are larger.
+
+===========================================  ======  ======  ======
+Figure (clk_smp cycles)                      E = 8   E = 16  E = 24
+===========================================  ======  ======  ======
+Regenerator bound R                          69      81      71
+Accumulators complete before the pass 2      0       0       0
+tail points
+Regeneration loop under 288                  218     206     216
+Output drained before the next hold point    121     69      57
+Estimation (4 x ESTIMATOR_DURATION)          1648    1540    1580
+Estimation ended before the channel frame    136     244     204
+of block b+2
+===========================================  ======  ======  ======

@@ -195,15 +195,17 @@ module fde_feeder
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // verilator lint_off SYNCASYNCNET
   always @(posedge clk) begin
-    if (lookup_valid && tail) begin
+    if (rst_n && lookup_valid && tail) begin
       tail_complete : assert (accumulators_complete)
         else $error("tail sample %0d fed before the accumulators were complete", lookup_index[4:0]);
     end
-    if (inverse_start) begin
+    if (rst_n && inverse_start) begin
       inverse_alone : assert (!input_valid)
         else $error("inverse frame started while the feeder was busy");
     end
   end
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -78,9 +78,16 @@ module fde_output
   // ---------------------------------------------------------------------------
   // u_time reads
   // ---------------------------------------------------------------------------
-  // At most two symbols are held between the read and the port, which keeps
-  // one read every other cycle going while the demapper is ready. With both
-  // the stream and the skid register full nothing else is in flight.
+  // u_time port 1 is the output's in odd phases, and in every cycle once the
+  // slicer has written back the whole block, since the sweep then reads no
+  // more. A read is issued only while the stream register and the skid
+  // buffer can take it along with every symbol in flight, so a read a cycle
+  // keeps going while the demapper is ready.
+  localparam int          SKID_DEPTH = 3;
+  localparam logic [2:0]  HELD_LIMIT = 3'(SKID_DEPTH + 1);
+  localparam logic [8:0]  ALL_READY  = 9'(LAST_SYMBOL) + 9'd1;
+
+  logic        sweep_done;
   logic        read_pending;
   logic        read_pending_user;
   logic        read_pending_last;
@@ -88,15 +95,13 @@ module fde_output
   logic        captured_user;
   logic        captured_last;
   logic [31:0] captured_data;
-  logic        skid_valid;
-  logic        skid_user;
-  logic        skid_last;
-  logic [31:0] skid_data;
+  logic [1:0]  skid_count;
   logic [2:0]  held;
 
-  assign held = 3'(m_axis_tvalid) + 3'(skid_valid) + 3'(read_pending) + 3'(captured_valid);
+  assign sweep_done = soft_ready == ALL_READY;
+  assign held       = 3'(m_axis_tvalid) + 3'(skid_count) + 3'(read_pending) + 3'(captured_valid);
 
-  assign read_issue   = reads_left && phase[0] && (9'(read_symbol) < soft_ready) && (held < 3'd2);
+  assign read_issue   = reads_left && (phase[0] || sweep_done) && (9'(read_symbol) < soft_ready) && (held < HELD_LIMIT);
   assign time_rd_en   = read_issue;
   assign time_rd_addr = read_symbol - ADDRESS_OFFSET;
 
@@ -127,11 +132,20 @@ module fde_output
   end
 
   // ---------------------------------------------------------------------------
-  // Stream register and skid register
+  // Stream register and skid buffer
   // ---------------------------------------------------------------------------
-  logic out_free;
+  // Entry 0 of the skid buffer is the oldest. A captured symbol goes to the
+  // stream register when it is free and nothing waits, else to the buffer.
+  logic        out_free;
+  logic        skid_pop;
+  logic        skid_push;
+  logic [33:0] captured_entry;
+  logic [33:0] skid [SKID_DEPTH];
 
-  assign out_free = !m_axis_tvalid || m_axis_tready;
+  assign out_free       = !m_axis_tvalid || m_axis_tready;
+  assign skid_pop       = out_free && skid_count != 2'd0;
+  assign skid_push      = captured_valid && (!out_free || skid_count != 2'd0);
+  assign captured_entry = {captured_user, captured_last, captured_data};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,30 +153,28 @@ module fde_output
       m_axis_tuser  <= 1'b0;
       m_axis_tlast  <= 1'b0;
       m_axis_tdata  <= 32'd0;
-      skid_valid    <= 1'b0;
-      skid_user     <= 1'b0;
-      skid_last     <= 1'b0;
-      skid_data     <= 32'd0;
-    end else if (out_free) begin
-      if (skid_valid) begin
-        m_axis_tvalid <= 1'b1;
-        m_axis_tuser  <= skid_user;
-        m_axis_tlast  <= skid_last;
-        m_axis_tdata  <= skid_data;
-        skid_valid    <= 1'b0;
-      end else begin
+      skid_count    <= 2'd0;
+    end else begin
+      if (skid_pop) begin
+        m_axis_tvalid                              <= 1'b1;
+        {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= skid[0];
+      end else if (out_free) begin
         m_axis_tvalid <= captured_valid;
         if (captured_valid) begin
-          m_axis_tuser <= captured_user;
-          m_axis_tlast <= captured_last;
-          m_axis_tdata <= captured_data;
+          {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= captured_entry;
         end
       end
-    end else if (captured_valid) begin
-      skid_valid <= 1'b1;
-      skid_user  <= captured_user;
-      skid_last  <= captured_last;
-      skid_data  <= captured_data;
+      skid_count <= skid_count - 2'(skid_pop) + 2'(skid_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (skid_push && 2'(i) == skid_count - 2'(skid_pop)) begin
+        skid[i] <= captured_entry;
+      end else if (skid_pop && i < SKID_DEPTH - 1) begin
+        skid[i] <= skid[i + 1];
+      end
     end
   end
 
@@ -177,9 +189,13 @@ module fde_output
       start_drained : assert (!sending)
         else $error("send_start while a block is being sent");
     end
-    if (rst_n && skid_valid) begin
-      two_held : assert (!captured_valid)
-        else $error("more than two symbols between u_time and the stream");
+    if (rst_n && skid_push) begin
+      skid_room : assert (skid_pop || skid_count != 2'(SKID_DEPTH))
+        else $error("skid buffer overflow");
+    end
+    if (rst_n && read_issue && !phase[0]) begin
+      sweep_finished : assert (sweep_done)
+        else $error("u_time read in a slicer cycle before the sweep ended");
     end
   end
   // verilator lint_on SYNCASYNCNET

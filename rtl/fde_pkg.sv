@@ -24,6 +24,19 @@ package fde_pkg;
   localparam int WEIGHTS_DEPTH    = 8;
 
   // ---------------------------------------------------------------------------
+  // Unit timing that the schedule is built on
+  // ---------------------------------------------------------------------------
+  // clk_smp cycles unless named otherwise
+  localparam int SLICER_LEAD        = 2;   // sweep start to the first u_time read
+  localparam int SLICER_DECISION    = 8;   // u_time read to its tail decision
+  localparam int SLICER_WRITE       = 9;   // u_time read to its write-back
+  localparam int WEIGHTS_LEAD       = 7;   // weights start to the first u_chan read
+  localparam int REGENERATOR_DEPTH  = 7;   // decision to lanes (6) and last product to complete (1)
+  localparam int ESTIMATOR_DEPTH    = ESTIMATOR_LANES * ESTIMATOR_SWEEP + 5;  // clk_blk cycles beyond the 33 sweeps
+  localparam int ESTIMATOR_DURATION = 33 * ESTIMATOR_SWEEP + ESTIMATOR_DEPTH;
+  localparam int OUTPUT_DEPTH       = 4;   // last u_time read to drained
+
+  // ---------------------------------------------------------------------------
   // Frame kinds
   // ---------------------------------------------------------------------------
   typedef enum logic [1:0] {

@@ -223,6 +223,8 @@ module fde_registers (
   logic        status_req;
   logic        status_request_sync;
   logic        status_ack;
+  logic        status_done;
+  logic        status_hold_first;
   logic [15:0] status_hold_sent;
   logic [15:0] status_hold_started;
   logic [15:0] status_hold_estimates;
@@ -236,17 +238,25 @@ module fde_registers (
     .q     (status_request_sync)
   );
 
+  // status_done records a completed transfer since rst_n. The first transfer
+  // after a reset of this side is marked, so that the hclk side does not take
+  // the counters that restarted from zero as an increase.
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
-      status_ack <= 1'b0;
+      status_ack  <= 1'b0;
+      status_done <= 1'b0;
     end else begin
       status_ack <= status_request_sync;
+      if (status_ack && !status_request_sync) begin
+        status_done <= 1'b1;
+      end
     end
   end
 
   // no reset, see the snapshot holding registers
   always_ff @(posedge clk_smp) begin
     if (status_request_sync && !status_ack) begin
+      status_hold_first     <= !status_done;
       status_hold_sent      <= blocks_sent;
       status_hold_started   <= blocks_started;
       status_hold_estimates <= estimates;
@@ -295,13 +305,13 @@ module fde_registers (
   logic [15:0] framing_step;
   logic [1:0]  irq_event;
 
-  // A step of 1 to 32,767 is an increase. A larger step is a counter that
-  // went back to zero with a reset of the sample side, and sets nothing.
+  // A step of 1 to 32,767 is an increase. The first transfer after either
+  // reset only loads the reference.
   assign sent_step    = status_hold_sent - status_sent;
   assign framing_step = status_hold_framing - status_framing;
 
-  assign irq_event[0] = status_load && status_reference && (sent_step != 16'd0) && !sent_step[15];
-  assign irq_event[1] = status_load && status_reference && (framing_step != 16'd0) && !framing_step[15];
+  assign irq_event[0] = status_load && status_reference && !status_hold_first && (sent_step != 16'd0) && !sent_step[15];
+  assign irq_event[1] = status_load && status_reference && !status_hold_first && (framing_step != 16'd0) && !framing_step[15];
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin

@@ -100,21 +100,15 @@ module fde_sequencer
   // Unit figures
   // ===========================================================================
   // Cycles are clk_smp cycles unless named otherwise. The figures of the other
-  // units are taken from their RTL and must follow it when it changes.
-  localparam int FEED_DEPTH        = 4;  // feed strobe to engine input point 0
-  localparam int SLICER_LEAD       = 2;  // sweep start to its first u_time read
-  localparam int SLICER_DECISION   = 8;  // u_time read to the tail decision
-  localparam int SLICER_WRITE      = 9;  // u_time read to write-back and u_dec write
-  localparam int REGENERATOR_DEPTH = 4;  // clk_blk cycles beyond the product cycles
-  localparam int WEIGHTS_LEAD      = 7;  // weights start to the first u_chan read
-  localparam int ESTIMATOR_DEPTH   = 6;  // clk_blk cycles beyond launch, load and sweeps
+  // units come from fde_pkg.
+  localparam int FEED_DEPTH      = 4;  // feed strobe to engine input point 0
 
   localparam int BLOCK           = 256;
   localparam int DELAY           = TRANSFORM_DELAY;
   localparam int TAIL_POSITIONS  = 12 + EXCESS_SPAN;
+  localparam int PASS2_POSITIONS = 236;
   localparam int SWEEP_FIRST     = 212 - 2 * EXCESS_SPAN;
-  localparam int REGENERATION    = 4 * ((TAIL_PRODUCTS + TAIL_LANES - 1) / TAIL_LANES + REGENERATOR_DEPTH);
-  localparam int ESTIMATION      = 4 * ((34 + ESTIMATOR_LANES) * ESTIMATOR_SWEEP + ESTIMATOR_DEPTH);
+  localparam int ESTIMATION      = 4 * ESTIMATOR_DURATION;
 
   // ===========================================================================
   // Schedule arithmetic
@@ -160,6 +154,51 @@ module fde_sequencer
     return lead;
   endfunction
 
+  function automatic int next_phase(input int cycle, input int phase_wanted);
+    return cycle + (phase_wanted - cycle % 4 + 4) % 4;
+  endfunction
+
+  // Pass 2 takes the word symbols 244 to 255 after symbol 223, then symbols
+  // 0 to 211-E. Addresses that neither sweep reads give -1.
+  function automatic int sweep_position(input int address, input bit pass2);
+    int symbol;
+    symbol = (address + EXCESS_SPAN) % BLOCK;
+    if (symbol >= 212 - EXCESS_SPAN && symbol <= 223) begin
+      return symbol - (212 - EXCESS_SPAN);
+    end
+    if (pass2 && symbol >= 244) begin
+      return symbol - 244 + TAIL_POSITIONS;
+    end
+    if (pass2 && symbol <= 211 - EXCESS_SPAN) begin
+      return symbol + TAIL_POSITIONS + 12;
+    end
+    return -1;
+  endfunction
+
+  // Lane l of the regenerator takes decisions l to E-1 and forms, for each,
+  // one product per accumulator of its own up to the decision, one product a
+  // clk_blk cycle. It starts with decision l, but not before the clk_blk
+  // cycle after decision 0 opens the sweep, which is when decision 2 comes.
+  // Decisions come two a clk_blk cycle, so a started lane never waits. The
+  // bound counts from the first cycle of the last tail decision.
+  function automatic int regeneration_bound();
+    int bound;
+    int products;
+    int accumulator;
+    bound = 0;
+    for (int lane = 0; lane < TAIL_LANES; lane++) begin
+      products = 0;
+      for (int row = 0; row * TAIL_LANES < EXCESS_SPAN; row++) begin
+        accumulator = row * TAIL_LANES + ((row % 2 == 0) ? lane : TAIL_LANES - 1 - lane);
+        if (accumulator < EXCESS_SPAN) begin
+          products = products + EXCESS_SPAN - accumulator;
+        end
+      end
+      bound = larger(bound, REGENERATOR_DEPTH - 2 * (EXCESS_SPAN - 1 - larger(lane, 2)) + 4 * products);
+    end
+    return bound;
+  endfunction
+
   // latest write among the pass 1 sweep's reads
   function automatic int sweep_lag();
     int lag;
@@ -179,6 +218,7 @@ module fde_sequencer
   localparam int WEIGHTING_1        = phase_align(larger(FORWARD_1 + DELAY + bitrev_lag(), CHANNEL + BLOCK - WEIGHTING_DEPTH));
   localparam int INVERSE_1          = WEIGHTING_1 + WEIGHTING_DEPTH;
   localparam int SWEEP_1            = phase_align(INVERSE_1 + DELAY + sweep_lag() + 1 - SLICER_LEAD);
+  localparam int REGENERATION       = regeneration_bound();
   localparam int TENTATIVE_DONE     = SWEEP_1 + SLICER_LEAD + 2 * (TAIL_POSITIONS - 1) + SLICER_DECISION;
   localparam int TENTATIVE_COMPLETE = TENTATIVE_DONE + REGENERATION;
   localparam int FORWARD_2          = larger(larger(INVERSE_1 + BLOCK, TENTATIVE_COMPLETE - (BLOCK - 1 - EXCESS_SPAN)),
@@ -190,10 +230,20 @@ module fde_sequencer
   localparam int SWEEP_2            = phase_align(INVERSE_2 + DELAY + BLOCK - SLICER_LEAD);
   localparam int FINAL_DONE         = SWEEP_2 + SLICER_LEAD + 2 * (TAIL_POSITIONS - 1) + SLICER_DECISION;
   localparam int FINAL_COMPLETE     = FINAL_DONE + REGENERATION;
-  localparam int SWEEP_2_END        = SWEEP_2 + SLICER_LEAD + 2 * (BLOCK - 1) + SLICER_WRITE;
+  localparam int SWEEP_2_END        = SWEEP_2 + SLICER_LEAD + 2 * (PASS2_POSITIONS - 1) + SLICER_WRITE;
   localparam int WEIGHTS_END        = WEIGHTS_START + WEIGHTS_LEAD + 4 * (BLOCK - 1 + WEIGHTS_DEPTH);
   localparam int ESTIMATE_READY     = phase_align(SWEEP_2_END + 1);
-  localparam int END                = phase_align(larger(larger(ESTIMATE_READY, WEIGHTS_END + 1), FINAL_COMPLETE + 1));
+
+  // Once the last write-back is in, the output reads a symbol a cycle:
+  // symbol 211-E and the 12 + E symbols that the pass 2 sweep took first.
+  localparam int DRAINED            = SWEEP_2_END + 1 + TAIL_POSITIONS + OUTPUT_DEPTH;
+  // A counter rests at END, past the last u_wgt write that the checks time
+  // by it.
+  localparam int END                = phase_align(larger(larger(ESTIMATE_READY, WEIGHTS_END + 5), FINAL_COMPLETE + 1));
+
+  // The estimation starts after the phase-3 cycle that finds both the final
+  // decisions written and the next block's channel frame past its taps.
+  localparam int ESTIMATE_START     = larger(next_phase(ESTIMATE_READY, 3), BLOCK_PERIOD + next_phase(NOISE_LOAD + 1, 3)) + 1;
 
   // ===========================================================================
   // Margins
@@ -286,10 +336,10 @@ module fde_sequencer
   localparam int MARGIN_ENGINE       = smaller(INVERSE_1 - CHANNEL - BLOCK, FORWARD_2 - INVERSE_1 - BLOCK);
   localparam int MARGIN_ENGINE_2     = smaller(INVERSE_2 - FORWARD_2 - BLOCK, BLOCK_PERIOD + FORWARD_1 - INVERSE_2 - BLOCK);
   localparam int MARGIN_SEND         = BLOCK_PERIOD + WEIGHTING_1 - SWEEP_2 - 2;
+  localparam int MARGIN_DRAIN        = BLOCK_PERIOD + WEIGHTING_1 - 1 - DRAINED;
   localparam int MARGIN_EVENTS       = BLOCK_PERIOD - 1 - larger(larger(SWEEP_2, WEIGHTS_START), larger(RELEASE, INVERSE_2));
   localparam int MARGIN_END          = 2 * BLOCK_PERIOD - 1 - END;
-  localparam int MARGIN_ESTIMATION   = smaller(2 * BLOCK_PERIOD + CHANNEL - 2 - ESTIMATE_READY,
-                                               BLOCK_PERIOD + CHANNEL - 7 - NOISE_LOAD) - ESTIMATION;
+  localparam int MARGIN_ESTIMATION   = 2 * BLOCK_PERIOD + CHANNEL - FEED_DEPTH - ESTIMATE_START - ESTIMATION;
 
   if (MARGIN_FREQ_PASS_1 < 0 || MARGIN_FREQ_REUSE < 0 || MARGIN_FREQ_PASS_2 < 0 || MARGIN_FREQ_NEXT < 0) begin : g_freq_order
     $error("u_freq read and write order broken by the schedule");
@@ -310,10 +360,11 @@ module fde_sequencer
     $error("a block's output starts after the next block's hold point");
   end
 
-  // The drain of the output before the next block's hold point is not checked
-  // here. A late drain is safe, because the hold point waits for it, but each
-  // cycle of it lengthens the block period, which scripts/schedule.py reports
-  // and the testbench measures.
+  // A late drain would be safe, since the hold point waits for it, but each
+  // cycle of it would lengthen the block period past BLOCK_PERIOD.
+  if (MARGIN_DRAIN < 0) begin : g_drain
+    $error("the output drains after the next block's hold point");
+  end
   if (MARGIN_EVENTS < 0 || MARGIN_END < 0 || MARGIN_ESTIMATION < 0 || END < BLOCK_PERIOD) begin : g_range
     $error("schedule counter range broken");
   end
@@ -598,72 +649,80 @@ module fde_sequencer
   int         write_count;
   int         other_count;
   int         write_bin;
-  int         write_position;
+  int         read_position;
+  int         replaced_position;
   int         read_bin;
 
-  assign write_slot     = out_tag[0];
-  assign write_pass2    = out_tag[1];
-  assign write_count    = int'(count[write_slot]);
-  assign other_count    = int'(count[!write_slot]);
-  assign write_bin      = int'(write_address);
-  assign write_position = (write_bin - SWEEP_FIRST + BLOCK) % BLOCK;
-  assign read_bin       = int'(young) - (young >= 12'(WEIGHTING_2 + 1) ? WEIGHTING_2 + 1 : WEIGHTING_1 + 1);
+  assign write_slot        = out_tag[0];
+  assign write_pass2       = out_tag[1];
+  assign write_count       = int'(count[write_slot]);
+  assign other_count       = int'(count[!write_slot]);
+  assign write_bin         = int'(write_address);
+  assign read_position     = sweep_position(write_bin, write_pass2);
+  assign replaced_position = sweep_position(write_bin, 1'b0);
+  assign read_bin          = int'(young) - (young >= 12'(WEIGHTING_2 + 1) ? WEIGHTING_2 + 1 : WEIGHTING_1 + 1);
 
+  // The checks read the reset directly, so that they stay off from the first
+  // edge whatever state the registers start in.
+  // verilator lint_off SYNCASYNCNET
   always @(posedge clk) begin
-    // phase 0 starts
-    if (block_taken != 2'b00 || weighting_start || sweep_start || weights_start || estimate_start) begin
-      start_phase : assert (phase == 2'd0)
-        else $error("a block or unit start off phase 0");
-    end
-    if (start) begin
-      counter_free : assert (count[next_slot] == 12'(END))
-        else $error("block started on a counter that has not finished");
-    end
-    if (sweep_start) begin
-      sweep_alone : assert (!slicer_busy)
-        else $error("sweep started while the slicer was busy");
-    end
-    if (feed_start && feed_channel) begin
-      estimation_ended : assert (!estimator_busy)
-        else $error("channel frame started during an estimation");
-    end
-    if (estimate_start) begin
-      estimation_alone : assert (!estimator_busy)
-        else $error("estimation started while the previous one was running");
-    end
+    if (rst_n) begin
+      // phase 0 starts
+      if (block_taken != 2'b00 || weighting_start || sweep_start || weights_start || estimate_start) begin
+        start_phase : assert (phase == 2'd0)
+          else $error("a block or unit start off phase 0");
+      end
+      if (start) begin
+        counter_free : assert (count[next_slot] == 12'(END))
+          else $error("block started on a counter that has not finished");
+      end
+      if (sweep_start) begin
+        sweep_alone : assert (!slicer_busy)
+          else $error("sweep started while the slicer was busy");
+      end
+      if (feed_start && feed_channel) begin
+        estimation_ended : assert (!estimator_busy)
+          else $error("channel frame started during an estimation");
+      end
+      if (estimate_start) begin
+        estimation_alone : assert (!estimator_busy)
+          else $error("estimation started while the previous one was running");
+      end
 
-    // u_freq
-    if (out_valid && out_kind == FRAME_FORWARD) begin
-      freq_before_read : assert (write_count < (write_pass2 ? WEIGHTING_2 : WEIGHTING_1) + 1 + write_bin)
-        else $error("u_freq bin %0d written after its weighting read", write_bin);
-      freq_after_read : assert (!write_pass2 || write_count > WEIGHTING_1 + 1 + write_bin)
-        else $error("u_freq bin %0d overwritten before its pass 1 read", write_bin);
-    end
+      // u_freq
+      if (out_valid && out_kind == FRAME_FORWARD) begin
+        freq_before_read : assert (write_count < (write_pass2 ? WEIGHTING_2 : WEIGHTING_1) + 1 + write_bin)
+          else $error("u_freq bin %0d written after its weighting read", write_bin);
+        freq_after_read : assert (!write_pass2 || write_count > WEIGHTING_1 + 1 + write_bin)
+          else $error("u_freq bin %0d overwritten before its pass 1 read", write_bin);
+      end
 
-    // u_time
-    if (out_valid && out_kind == FRAME_INVERSE) begin
-      time_before_read : assert ((!write_pass2 && write_position >= TAIL_POSITIONS)
-                                 || write_count < (write_pass2 ? SWEEP_2 : SWEEP_1) + SLICER_LEAD + 2 * write_position)
-        else $error("u_time address %0d written after its sweep read", write_bin);
-      time_after_read : assert (write_pass2 ? (write_position >= TAIL_POSITIONS || write_count > SWEEP_1 + SLICER_LEAD + 2 * write_position)
-                                            : drained && other_count > SWEEP_2_END)
-        else $error("u_time address %0d overwritten before it was read", write_bin);
-    end
+      // u_time
+      if (out_valid && out_kind == FRAME_INVERSE) begin
+        time_before_read : assert (read_position < 0
+                                   || write_count < (write_pass2 ? SWEEP_2 : SWEEP_1) + SLICER_LEAD + 2 * read_position)
+          else $error("u_time address %0d written after its sweep read", write_bin);
+        time_after_read : assert (write_pass2 ? (replaced_position < 0 || write_count > SWEEP_1 + SLICER_LEAD + 2 * replaced_position)
+                                              : drained && other_count > SWEEP_2_END)
+          else $error("u_time address %0d overwritten before it was read", write_bin);
+      end
 
-    // u_chan
-    if (out_valid && out_kind == FRAME_CHANNEL) begin
-      chan_before_read : assert (write_count < chan_read(write_bin))
-        else $error("u_chan bin %0d written after the weight computer read it", write_bin);
-      chan_after_read : assert (other_count > chan_read(write_bin) + 4)
-        else $error("u_chan bin %0d overwritten before the weight computer read it", write_bin);
-    end
+      // u_chan
+      if (out_valid && out_kind == FRAME_CHANNEL) begin
+        chan_before_read : assert (write_count < chan_read(write_bin))
+          else $error("u_chan bin %0d written after the weight computer read it", write_bin);
+        chan_after_read : assert (other_count > chan_read(write_bin) + 4)
+          else $error("u_chan bin %0d overwritten before the weight computer read it", write_bin);
+      end
 
-    // u_wgt, written by the previous block's weight computer
-    if ((young >= 12'(WEIGHTING_1 + 1) && young <= 12'(WEIGHTING_1 + BLOCK))
-        || (young >= 12'(WEIGHTING_2 + 1) && young <= 12'(WEIGHTING_2 + BLOCK))) begin
-      wgt_after_write : assert (int'(count[!current]) > wgt_write(read_bin) + 4)
-        else $error("u_wgt bin %0d read before the weight computer wrote it", read_bin);
+      // u_wgt, written by the previous block's weight computer
+      if ((young >= 12'(WEIGHTING_1 + 1) && young <= 12'(WEIGHTING_1 + BLOCK))
+          || (young >= 12'(WEIGHTING_2 + 1) && young <= 12'(WEIGHTING_2 + BLOCK))) begin
+        wgt_after_write : assert (int'(count[!current]) > wgt_write(read_bin) + 4)
+          else $error("u_wgt bin %0d read before the weight computer wrote it", read_bin);
+      end
     end
   end
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

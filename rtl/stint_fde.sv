@@ -630,12 +630,14 @@ module stint_fde
 
   // u_time port 0 takes the engine's writes and the soft-output write-backs,
   // which the schedule keeps apart. Port 1 serves the slicer in even phases
-  // and the output stream in odd ones.
+  // and the output stream in odd ones. The output reads in even phases too
+  // once the pass 2 sweep has written the whole block back, when the slicer
+  // no longer reads.
   assign time_csb0  = !(time_wr_en || wb_en);
   assign time_addr0 = time_wr_en ? time_wr_addr : wb_addr;
   assign time_din0  = time_wr_en ? time_wr_data : wb_data;
-  assign time_csb1  = phase[0] ? !output_rd_en : !slicer_rd_en;
-  assign time_addr1 = phase[0] ? output_rd_addr : slicer_rd_addr;
+  assign time_csb1  = !(output_rd_en || (!phase[0] && slicer_rd_en));
+  assign time_addr1 = output_rd_en ? output_rd_addr : slicer_rd_addr;
 
   fde_sram_256x32 u_time (
     .clk0  (clk_smp),
@@ -668,44 +670,54 @@ module stint_fde
   // ===========================================================================
   // A read and a write of one address latched on the same edge are undefined
   // in the macros. Port 0 of u_wgt and port 1 of u_chan and u_dec latch on
-  // clk_blk, which rises at the end of phase 3.
+  // clk_blk, which rises at the end of phase 3. The checks read the reset
+  // directly, so that they stay off from the first edge whatever state the
+  // registers start in.
+  // verilator lint_off SYNCASYNCNET
   always @(posedge clk_smp) begin
-    if (!ring_csb0 && !ring_web0 && !ring_csb1) begin
-      ring_collision : assert (ring_addr0 != ring_addr1)
-        else $error("u_ring address %0d read and written in one cycle", ring_addr1);
-    end
-    if (!dly0_csb0 && !dly0_web0 && !dly0_csb1) begin
-      dly0_collision : assert (dly0_addr0 != dly0_addr1)
-        else $error("u_dly0 address %0d read and written in one cycle", dly0_addr1);
-    end
-    if (!dly1_csb0 && !dly1_web0 && !dly1_csb1) begin
-      dly1_collision : assert (dly1_addr0 != dly1_addr1)
-        else $error("u_dly1 address %0d read and written in one cycle", dly1_addr1);
-    end
-    if (!freq_csb0 && !freq_csb1) begin
-      freq_collision : assert (freq_addr0 != freq_addr1)
-        else $error("u_freq address %0d read and written in one cycle", freq_addr1);
-    end
-    if (!time_csb0 && !time_csb1) begin
-      time_collision : assert (time_addr0 != time_addr1)
-        else $error("u_time address %0d read and written in one cycle", time_addr1);
-    end
-    if (time_wr_en) begin
-      time_writers : assert (!wb_en)
-        else $error("u_time write-back met an engine write");
-    end
-    if (phase == 2'd3 && !wgt_csb0 && !wgt_web0 && !wgt_csb1) begin
-      wgt_collision : assert (wgt_addr0 != wgt_addr1)
-        else $error("u_wgt address %0d read and written in one cycle", wgt_addr1);
-    end
-    if (phase == 2'd3 && !chan_csb0 && !chan_csb1) begin
-      chan_collision : assert (chan_addr0 != chan_addr1)
-        else $error("u_chan address %0d read and written in one cycle", chan_addr1);
-    end
-    if (phase == 2'd3 && !dec_csb0 && !dec_web0 && !dec_csb1) begin
-      dec_collision : assert (dec_addr0 != dec_addr1)
-        else $error("u_dec address %0d read and written in one cycle", dec_addr1);
+    if (smp_reset_n) begin
+      if (!ring_csb0 && !ring_web0 && !ring_csb1) begin
+        ring_collision : assert (ring_addr0 != ring_addr1)
+          else $error("u_ring address %0d read and written in one cycle", ring_addr1);
+      end
+      if (!dly0_csb0 && !dly0_web0 && !dly0_csb1) begin
+        dly0_collision : assert (dly0_addr0 != dly0_addr1)
+          else $error("u_dly0 address %0d read and written in one cycle", dly0_addr1);
+      end
+      if (!dly1_csb0 && !dly1_web0 && !dly1_csb1) begin
+        dly1_collision : assert (dly1_addr0 != dly1_addr1)
+          else $error("u_dly1 address %0d read and written in one cycle", dly1_addr1);
+      end
+      if (!freq_csb0 && !freq_csb1) begin
+        freq_collision : assert (freq_addr0 != freq_addr1)
+          else $error("u_freq address %0d read and written in one cycle", freq_addr1);
+      end
+      if (!time_csb0 && !time_csb1) begin
+        time_collision : assert (time_addr0 != time_addr1)
+          else $error("u_time address %0d read and written in one cycle", time_addr1);
+      end
+      if (time_wr_en) begin
+        time_writers : assert (!wb_en)
+          else $error("u_time write-back met an engine write");
+      end
+      if (phase == 2'd3 && !wgt_csb0 && !wgt_web0 && !wgt_csb1) begin
+        wgt_collision : assert (wgt_addr0 != wgt_addr1)
+          else $error("u_wgt address %0d read and written in one cycle", wgt_addr1);
+      end
+      if (phase == 2'd3 && !chan_csb0 && !chan_csb1) begin
+        chan_collision : assert (chan_addr0 != chan_addr1)
+          else $error("u_chan address %0d read and written in one cycle", chan_addr1);
+      end
+      if (phase == 2'd3 && !dec_csb0 && !dec_web0 && !dec_csb1) begin
+        dec_collision : assert (dec_addr0 != dec_addr1)
+          else $error("u_dec address %0d read and written in one cycle", dec_addr1);
+      end
+      if (output_rd_en && !phase[0]) begin
+        time_readers : assert (!slicer_rd_en)
+          else $error("u_time read by the slicer and the output in one cycle");
+      end
     end
   end
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

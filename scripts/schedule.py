@@ -12,16 +12,13 @@ ROOT = Path(__file__).resolve().parent.parent
 PACKAGE = ROOT / "rtl" / "fde_pkg.sv"
 SEQUENCER = ROOT / "rtl" / "fde_sequencer.sv"
 
-PACKAGE_NAMES = ("EXCESS_SPAN", "TRANSFORM_DEPTH", "WEIGHTING_DEPTH", "WEIGHTS_DEPTH")
-SEQUENCER_NAMES = ("FEED_DEPTH", "SLICER_LEAD", "SLICER_DECISION", "SLICER_WRITE",
-                   "REGENERATOR_DEPTH", "WEIGHTS_LEAD", "ESTIMATOR_DEPTH")
-
-# The output stream is not scheduled by the sequencer: from its last write-back
-# it sends the 12 + E symbols that the pass 2 sweep wrote first, one each two
-# cycles, and drained rises OUTPUT_DEPTH cycles later.
-OUTPUT_DEPTH = 6
+PACKAGE_NAMES = ("EXCESS_SPAN", "TRANSFORM_DEPTH", "WEIGHTING_DEPTH", "WEIGHTS_DEPTH", "SLICER_LEAD",
+                 "SLICER_DECISION", "SLICER_WRITE", "WEIGHTS_LEAD", "REGENERATOR_DEPTH", "ESTIMATOR_DEPTH",
+                 "OUTPUT_DEPTH", "TAIL_LANES", "ESTIMATOR_LANES", "ESTIMATOR_SWEEP", "ESTIMATOR_DURATION")
+SEQUENCER_NAMES = ("FEED_DEPTH",)
 
 BLOCK = 256
+WORD_RESUME = 244
 PERIOD = 2048
 LOOP_LIMIT = 288
 
@@ -42,6 +39,29 @@ def read_constants(path, names):
     return values
 
 
+# The package's integer constants are evaluated in order, so that a changed
+# value also changes every constant derived from it. Division is on positive
+# integers, where SystemVerilog and Python floor division agree.
+def package_constants(path, names, replaced):
+    if not path.is_file():
+        raise SystemExit(f"error: {path} is missing")
+    values = {}
+    for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", path.read_text()):
+        if name in replaced:
+            values[name] = replaced[name]
+            continue
+        if not re.fullmatch(r"[\w\s+\-*/()]+", expression):
+            raise SystemExit(f"error: cannot evaluate {name} = {expression} in {path}")
+        try:
+            values[name] = int(eval(expression.replace("/", "//"), {"__builtins__": {}}, dict(values)))
+        except (NameError, SyntaxError, ZeroDivisionError) as error:
+            raise SystemExit(f"error: cannot evaluate {name} = {expression} in {path}: {error}")
+    missing = [name for name in names if name not in values]
+    if missing:
+        raise SystemExit(f"error: no integer localparam {', '.join(missing)} in {path}")
+    return {name: values[name] for name in names}
+
+
 # =============================================================================
 # Arithmetic (the constant functions of fde_sequencer)
 # =============================================================================
@@ -57,6 +77,26 @@ def sweep_address(span, position):
     return (212 - 2 * span + position) % BLOCK
 
 
+# Lane l of the regenerator takes decisions l to E-1 and forms, for decision
+# m, one product for each of its accumulators n <= m, one product a clk_blk
+# cycle. It starts with decision l, but not before the clk_blk cycle after
+# decision 0 opens the sweep, which is when decision 2 comes. Decisions come
+# two a clk_blk cycle, so a started lane never waits. The bound counts from
+# the first cycle of the last tail decision.
+def regeneration_bound(span, lanes, depth):
+    rows = (span + lanes - 1) // lanes
+    bound = 0
+    for lane in range(lanes):
+        accumulators = [row * lanes + (lane if row % 2 == 0 else lanes - 1 - lane) for row in range(rows)]
+        products = sum(span - n for n in accumulators if n < span)
+        bound = max(bound, depth - 2 * (span - 1 - max(lane, 2)) + 4 * products)
+    return bound
+
+
+def next_phase(cycle, phase):
+    return cycle + (phase - cycle) % 4
+
+
 def schedule(figures):
     span = figures["EXCESS_SPAN"]
     delay = BLOCK + figures["TRANSFORM_DEPTH"]
@@ -66,21 +106,21 @@ def schedule(figures):
     decision = figures["SLICER_DECISION"]
     write = figures["SLICER_WRITE"]
     weights_lead = figures["WEIGHTS_LEAD"]
+    feed_depth = figures["FEED_DEPTH"]
     taps = 33 + span
     products = span * (span + 1) // 2
-    lanes = (products + 22) // 23
+    lanes = figures["TAIL_LANES"]
     tail_positions = 12 + span
-    estimator_lanes = (taps + 11) // 12
-    estimator_sweep = (taps + estimator_lanes - 1) // estimator_lanes
+    pass2_positions = tail_positions + (BLOCK - WORD_RESUME) + (212 - span)
 
     bitrev_lag = max(bitrev8(k) - k for k in range(BLOCK))
     bitrev_lead = max(k - bitrev8(k) for k in range(BLOCK))
     sweep_lag = max(bitrev8(sweep_address(span, i)) - 2 * i for i in range(tail_positions))
-    regeneration = 4 * (-(-products // lanes) + figures["REGENERATOR_DEPTH"])
-    estimation = 4 * ((34 + estimator_lanes) * estimator_sweep + figures["ESTIMATOR_DEPTH"])
+    regeneration = regeneration_bound(span, lanes, figures["REGENERATOR_DEPTH"])
+    estimation = 4 * figures["ESTIMATOR_DURATION"]
 
     o = {}
-    o["FORWARD_1"] = figures["FEED_DEPTH"]
+    o["FORWARD_1"] = feed_depth
     o["CHANNEL"] = o["FORWARD_1"] + BLOCK
     o["NOISE_LOAD"] = o["CHANNEL"] + BLOCK - 1
     o["WEIGHTING_1"] = phase_align(max(o["FORWARD_1"] + delay + bitrev_lag, o["CHANNEL"] + BLOCK - weighting_depth))
@@ -98,11 +138,14 @@ def schedule(figures):
     o["SWEEP_2"] = phase_align(o["INVERSE_2"] + delay + BLOCK - lead)
     o["FINAL_DONE"] = o["SWEEP_2"] + lead + 2 * (tail_positions - 1) + decision
     o["FINAL_COMPLETE"] = o["FINAL_DONE"] + regeneration
-    o["SWEEP_2_END"] = o["SWEEP_2"] + lead + 2 * (BLOCK - 1) + write
-    o["DRAINED"] = o["SWEEP_2_END"] + 2 * tail_positions + OUTPUT_DEPTH
+    o["SWEEP_2_END"] = o["SWEEP_2"] + lead + 2 * (pass2_positions - 1) + write
+    # Once the last write-back is in, the output reads a symbol every cycle:
+    # symbol 211-E and the 12 + E symbols that the sweep took first.
+    o["DRAINED"] = o["SWEEP_2_END"] + 1 + tail_positions + figures["OUTPUT_DEPTH"]
     o["WEIGHTS_END"] = o["WEIGHTS_START"] + weights_lead + 4 * (BLOCK - 1 + weights_depth)
     o["ESTIMATE_READY"] = phase_align(o["SWEEP_2_END"] + 1)
-    o["END"] = phase_align(max(o["ESTIMATE_READY"], o["WEIGHTS_END"] + 1, o["FINAL_COMPLETE"] + 1))
+    # The checks time the last u_wgt write by the counter, so it rests past it.
+    o["END"] = phase_align(max(o["ESTIMATE_READY"], o["WEIGHTS_END"] + 5, o["FINAL_COMPLETE"] + 1))
 
     def chan_read(k):
         return o["WEIGHTS_START"] + weights_lead + 4 * k
@@ -110,9 +153,12 @@ def schedule(figures):
     def wgt_write(k):
         return chan_read(k) + 4 * weights_depth
 
-    def positions(pass_number):
-        count = tail_positions if pass_number == 1 else BLOCK
-        return [(i, sweep_address(span, i)) for i in range(count)]
+    pass1_reads = [(i, sweep_address(span, i)) for i in range(tail_positions)]
+
+    # an estimation starts in the phase-0 cycle after the phase-3 cycle that
+    # finds both the final decisions and the next channel frame's taps taken
+    estimate_start = max(next_phase(o["ESTIMATE_READY"], 3),
+                         PERIOD + next_phase(o["NOISE_LOAD"] + 1, 3)) + 1
 
     # every margin is in clk_smp cycles and must not be negative
     m = {}
@@ -125,9 +171,9 @@ def schedule(figures):
     m["u_freq next write after pass 2 read"] = min(
         PERIOD + o["FORWARD_1"] + delay + bitrev8(k) - (o["WEIGHTING_2"] + 1 + k) - 1 for k in range(BLOCK))
     m["u_time pass 1 sweep after write"] = min(
-        o["SWEEP_1"] + lead + 2 * i - (o["INVERSE_1"] + delay + bitrev8(a)) - 1 for i, a in positions(1))
+        o["SWEEP_1"] + lead + 2 * i - (o["INVERSE_1"] + delay + bitrev8(a)) - 1 for i, a in pass1_reads)
     m["u_time pass 2 write after pass 1 sweep"] = min(
-        o["INVERSE_2"] + delay + bitrev8(a) - (o["SWEEP_1"] + lead + 2 * i) - 1 for i, a in positions(1))
+        o["INVERSE_2"] + delay + bitrev8(a) - (o["SWEEP_1"] + lead + 2 * i) - 1 for i, a in pass1_reads)
     m["u_time pass 2 sweep after frame"] = o["SWEEP_2"] + lead - (o["INVERSE_2"] + delay + BLOCK - 1) - 1
     m["u_time next write after write-back"] = PERIOD + o["INVERSE_1"] + delay - o["SWEEP_2_END"] - 1
     m["u_chan read after write"] = min(
@@ -155,14 +201,13 @@ def schedule(figures):
         o["SWEEP_2"], o["WEIGHTS_START"], o["RELEASE"], o["INVERSE_2"])
     m["counter end after the period"] = o["END"] - PERIOD
     m["counter end within 12 bits"] = 2 * PERIOD - 1 - o["END"]
-    m["estimation before channel frame b+2"] = min(
-        2 * PERIOD + o["CHANNEL"] - 2 - (o["ESTIMATE_READY"] + estimation),
-        PERIOD + o["CHANNEL"] - 2 - (o["NOISE_LOAD"] + 5 + estimation))
+    m["estimation before channel frame b+2"] = 2 * PERIOD + o["CHANNEL"] - feed_depth - (estimate_start + estimation)
+    o["ESTIMATION_START"] = estimate_start
     o["ESTIMATION"] = estimation
     o["REGENERATION"] = regeneration
 
-    derived = {"transform delay P": delay, "taps L": taps, "tail products": products, "regenerator lanes K": lanes,
-               "bit-reversal lag": bitrev_lag, "pass 1 sweep lag": sweep_lag,
+    derived = {"transform delay P": delay, "taps L": taps, "tail products": products,
+               "pass 2 positions": pass2_positions, "bit-reversal lag": bitrev_lag, "pass 1 sweep lag": sweep_lag,
                "regeneration loop": o["FORWARD_2"] + BLOCK - span - o["TENTATIVE_DONE"]}
     return o, m, derived
 
@@ -180,17 +225,20 @@ def main():
                         help="replace any other figure, for example REGENERATOR_DEPTH=0")
     arguments = parser.parse_args()
 
-    figures = read_constants(PACKAGE, PACKAGE_NAMES)
-    figures.update(read_constants(SEQUENCER, SEQUENCER_NAMES))
-    for name in PACKAGE_NAMES:
+    replaced = {}
+    for name in ("EXCESS_SPAN", "TRANSFORM_DEPTH", "WEIGHTING_DEPTH", "WEIGHTS_DEPTH"):
         value = getattr(arguments, name.lower())
         if value is not None:
-            figures[name] = value
+            replaced[name] = value
     for setting in arguments.set:
         name, _, value = setting.partition("=")
-        if name not in figures or not value.lstrip("-").isdigit():
+        if name not in PACKAGE_NAMES + SEQUENCER_NAMES or not value.lstrip("-").isdigit():
             raise SystemExit(f"error: cannot set {setting}")
-        figures[name] = int(value)
+        replaced[name] = int(value)
+
+    figures = package_constants(PACKAGE, PACKAGE_NAMES, replaced)
+    figures.update(read_constants(SEQUENCER, SEQUENCER_NAMES))
+    figures.update({name: value for name, value in replaced.items() if name in SEQUENCER_NAMES})
     if not 8 <= figures["EXCESS_SPAN"] <= 24:
         raise SystemExit("error: the excess span must lie in 8 to 24")
 

@@ -258,7 +258,7 @@ module clocks_tb;
     end
     eq_edges  = 0;
     blk_edges = 0;
-    repeat (6) begin
+    repeat (8) begin
       @(negedge clk_smp);
       #0.001;
       if (phase !== 2'd0 || clk_eq !== 1'b0 || clk_blk !== 1'b0) begin

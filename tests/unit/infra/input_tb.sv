@@ -630,7 +630,7 @@ module input_tb;
       if (s_axis_tready) begin
         fail("tready high in reset");
       end
-      repeat (4 + $urandom % 4) @(posedge clk);
+      repeat (8 + $urandom % 4) @(posedge clk);
       #0.1;
       rst_n = 1'b1;
     end

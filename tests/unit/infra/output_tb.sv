@@ -112,7 +112,8 @@ module output_tb;
   // u_time
   // ---------------------------------------------------------------------------
   // Port 1 is shared as in the top level: the slicer model reads in cycles
-  // with phase[0] == 0 and the output in the others.
+  // with phase[0] == 0 and the output in the others, and in every cycle once
+  // the whole block is written back and the slicer model reads no more.
   logic        time_csb0;
   logic        time_web0;
   logic [7:0]  time_addr0;
@@ -126,12 +127,12 @@ module output_tb;
   // The slicer model reads the word written in the cycle before, so it never
   // meets a write of the same address.
   always @(posedge clk) begin
-    slicer_read <= ($urandom % 2 == 0);
+    slicer_read <= ($urandom % 2 == 0) && ready_count != ALL_READY;
     slicer_addr <= time_addr0;
   end
 
-  assign time_csb1  = phase[0] ? !time_rd_en : !slicer_read;
-  assign time_addr1 = phase[0] ? time_rd_addr : slicer_addr;
+  assign time_csb1  = !(time_rd_en || (!phase[0] && slicer_read));
+  assign time_addr1 = time_rd_en ? time_rd_addr : slicer_addr;
 
   fde_sram_256x32 u_time (
     .clk0  (clk),
@@ -168,7 +169,8 @@ module output_tb;
   logic [8:0]    ready_count;
 
   // pass 2 order: 212-E to 223, 244 to 255, then 0 to 211-E
-  localparam int SWEEP_LENGTH = 236;
+  localparam int         SWEEP_LENGTH = 236;
+  localparam logic [8:0] ALL_READY    = 9'd224;
 
   function automatic logic [7:0] sweep_symbol(input int step);
     if (step < 12 + EXCESS_SPAN) begin
@@ -263,11 +265,17 @@ module output_tb;
   logic        held_valid;
   int          block_first;
   int          longest_block;
+  int          block_reads;
+  logic        draining;
+  int          drain_cycles;
+  int          drain_reads;
+  int          longest_drain;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       held_valid   = 1'b0;
       block_active = 1'b0;
+      draining     = 1'b0;
       sent_count   = 0;
       if (m_axis_tvalid) begin
         fail("tvalid high in reset");
@@ -294,12 +302,36 @@ module output_tb;
       if (time_rd_en) begin
         logic [7:0] symbol;
         symbol = time_rd_addr + 8'(EXCESS_SPAN);
-        if (!phase[0]) begin
-          fail("u_time read in a slicer cycle");
+        if (!phase[0] && (soft_ready != ALL_READY || slicer_read)) begin
+          fail("u_time read in a slicer cycle before the block was written back");
         end
         if (!block_active || !written[symbol] || symbol > 8'd223) begin
           fail($sformatf("read of symbol %0d before its write-back or outside a block", symbol));
         end
+      end
+
+      // After the last write-back a read a cycle: drained follows the last
+      // read by OUTPUT_DEPTH cycles while the demapper is ready.
+      if (block_active && !draining && soft_ready == ALL_READY) begin
+        draining     = 1'b1;
+        drain_cycles = 0;
+        drain_reads  = 224 - block_reads;
+      end
+      if (draining && drained) begin
+        draining = 1'b0;
+        if (drain_cycles > longest_drain) begin
+          longest_drain = drain_cycles;
+        end
+        if (stall_mode == 0 && drain_cycles > drain_reads - 1 + OUTPUT_DEPTH) begin
+          fail($sformatf("drained %0d cycles after the last write-back with %0d symbols to read", drain_cycles,
+                         drain_reads));
+        end
+      end
+      if (draining) begin
+        drain_cycles++;
+      end
+      if (time_rd_en) begin
+        block_reads++;
       end
 
       if (m_axis_tvalid && m_axis_tready) begin
@@ -331,6 +363,7 @@ module output_tb;
       if (send_start && send_enable) begin
         block_active    = 1'b1;
         expected_symbol = 0;
+        block_reads     = 0;
       end
     end
 
@@ -409,7 +442,7 @@ module output_tb;
       if (m_axis_tvalid) begin
         fail("tvalid high at the reset");
       end
-      repeat (4 + $urandom % 4) @(posedge clk);
+      repeat (8 + $urandom % 4) @(posedge clk);
       #0.1;
       rst_n = 1'b1;
     end
@@ -423,6 +456,9 @@ module output_tb;
     stall_left      = 0;
     sent_count      = 0;
     longest_block   = 0;
+    longest_drain   = 0;
+    block_reads     = 0;
+    draining        = 1'b0;
     fill_go         = 1'b0;
     sweep_go        = 1'b0;
     written         = '0;
@@ -441,12 +477,13 @@ module output_tb;
     join
     repeat (100) @(posedge clk);
 
-    $display("%0d blocks sent, %0d symbols, longest block %0d cycles", blocks_sent, received, longest_block);
+    $display("%0d blocks sent, %0d symbols, longest block %0d cycles, longest drain %0d cycles", blocks_sent, received,
+             longest_block, longest_drain);
     if (resets == 0 && (received != 224 * blocks_expected || blocks_sent != 16'(blocks_expected))) begin
       fail($sformatf("%0d symbols for %0d blocks", received, blocks_expected));
     end
-    if (fast != 0 && stall_mode == 0 && longest_block > 2 * 223 + 1) begin
-      fail("output slower than one symbol every other cycle");
+    if (fast != 0 && stall_mode == 0 && longest_block > 223) begin
+      fail("output slower than one symbol a cycle");
     end
     if (errors == 0) begin
       $display("PASS");

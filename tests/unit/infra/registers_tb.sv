@@ -9,11 +9,17 @@ module registers_tb;
   // ---------------------------------------------------------------------------
   // Settings
   // ---------------------------------------------------------------------------
+  // minimum reset lengths of the specification, at 12.5 ns clk_smp and 20 ns
+  // hclk, in cycles of each reset's own clock
+  localparam int SMP_RESET_MINIMUM  = 8;
+  localparam int HOST_RESET_MINIMUM = 4;
+
   int  seed;
   real hclk_period;
   real smp_period;
   int  random_us;
-  int  reset_cycles;
+  int  smp_reset_cycles;
+  int  host_reset_cycles;
   int  errors;
 
   initial begin
@@ -26,8 +32,11 @@ module registers_tb;
     if (!$value$plusargs("smp_ns=%f", smp_period)) begin
       smp_period = 12.5;
     end
-    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
-      reset_cycles = 4;
+    if (!$value$plusargs("smp_reset_cycles=%d", smp_reset_cycles)) begin
+      smp_reset_cycles = SMP_RESET_MINIMUM;
+    end
+    if (!$value$plusargs("host_reset_cycles=%d", host_reset_cycles)) begin
+      host_reset_cycles = HOST_RESET_MINIMUM;
     end
     if (!$value$plusargs("random_us=%d", random_us)) begin
       random_us = 2000;
@@ -398,35 +407,33 @@ module registers_tb;
 
   // The counters behind the status inputs are in the sample reset too.
   always @(negedge rst_n) begin
+    status_epoch++;
     sent_value    = 16'd0;
     framing_value = 16'd0;
     generation    = 16'd0;
+    record_status();
   end
 
   // ---------------------------------------------------------------------------
   // Status source history
   // ---------------------------------------------------------------------------
+  // epoch counts the sample resets, so that a status set is known together
+  // with the reset period it was counted in.
   typedef struct {
     realtime     time_from;
+    int          epoch;
     logic [15:0] sent;
     logic [15:0] framing;
     logic [15:0] generation;
   } status_t;
 
   status_t status_history[$];
+  int      status_epoch = 0;
 
-  initial begin
-    status_t entry;
-    entry.time_from  = 0.0;
-    entry.sent       = 16'd0;
-    entry.framing    = 16'd0;
-    entry.generation = 16'd0;
-    status_history.push_back(entry);
-  end
-
-  always @(sent_value or framing_value or generation) begin
+  function automatic void record_status();
     status_t entry;
     entry.time_from  = $realtime;
+    entry.epoch      = status_epoch;
     entry.sent       = sent_value;
     entry.framing    = framing_value;
     entry.generation = generation;
@@ -434,16 +441,45 @@ module registers_tb;
     if (status_history.size() > 400) begin
       void'(status_history.pop_front());
     end
+  endfunction
+
+  initial begin
+    record_status();
+  end
+
+  always @(sent_value or framing_value or generation) begin
+    record_status();
   end
 
   // ---------------------------------------------------------------------------
   // Status transfer check
   // ---------------------------------------------------------------------------
   // Every status load must carry one whole set of inputs that was present
-  // between the request and the load.
-  realtime status_request_time = 0.0;
-  logic    status_request_seen = 1'b0;
-  int      status_loads        = 0;
+  // between the request and the load. A load sets an event bit exactly when
+  // its counter rose by 1 to 32,767 since the previous load, both loads being
+  // of one sample reset period and after hresetn. A set that was present in
+  // two reset periods (zeros just after each reset) leaves the period open,
+  // and the events of that load and the next are not checked.
+  realtime     status_request_time = 0.0;
+  logic        status_request_seen = 1'b0;
+  int          status_loads        = 0;
+  logic        reference_valid     = 1'b0;
+  logic        reference_known     = 1'b0;
+  int          reference_epoch     = 0;
+  logic [15:0] reference_sent      = 16'd0;
+  logic [15:0] reference_framing   = 16'd0;
+  int          reset_loads         = 0;
+  int          unchecked_loads     = 0;
+
+  always @(negedge hresetn) begin
+    reference_valid = 1'b0;
+  end
+
+  function automatic logic increase(input logic [15:0] now, input logic [15:0] previous);
+    logic [15:0] step;
+    step = now - previous;
+    return step != 16'd0 && !step[15];
+  endfunction
 
   always @(posedge hclk) begin
     last_hclk_rise = $realtime;
@@ -464,7 +500,11 @@ module registers_tb;
   end
 
   task automatic check_status_load();
-    logic found;
+    logic        found;
+    logic        known;
+    int          epoch;
+    logic        same_period;
+    logic [1:0]  expected;
     logic [15:0] held_generation;
     status_loads++;
     held_generation = dut.status_hold_noise[31:16];
@@ -475,6 +515,8 @@ module registers_tb;
                      held_generation, dut.status_hold_started, dut.status_hold_estimates));
     end
     found = 1'b0;
+    known = 1'b1;
+    epoch = 0;
     for (int i = status_history.size() - 1; i >= 0; i--) begin
       realtime held_until;
       held_until = (i == status_history.size() - 1) ? $realtime : status_history[i + 1].time_from;
@@ -482,8 +524,11 @@ module registers_tb;
           status_history[i].sent == dut.status_hold_sent &&
           status_history[i].framing == dut.status_hold_framing &&
           status_history[i].generation == held_generation) begin
+        if (found && status_history[i].epoch != epoch) begin
+          known = 1'b0;
+        end
         found = 1'b1;
-        break;
+        epoch = status_history[i].epoch;
       end
       if (held_until < status_request_time) begin
         break;
@@ -492,7 +537,33 @@ module registers_tb;
     if (!found) begin
       fail($sformatf("status load sent %0d framing %0d generation %0d was not present during the transfer",
                      dut.status_hold_sent, dut.status_hold_framing, held_generation));
+      return;
     end
+
+    // The sample side must mark the first transfer of a new reset period.
+    if (known && reference_valid && reference_known && epoch != reference_epoch && !dut.status_hold_first) begin
+      fail($sformatf("status load sent %0d framing %0d of a new sample reset period not marked as the first",
+                     dut.status_hold_sent, dut.status_hold_framing));
+    end
+
+    // events
+    same_period = reference_valid && epoch == reference_epoch;
+    expected[0] = same_period && increase(dut.status_hold_sent, reference_sent);
+    expected[1] = same_period && increase(dut.status_hold_framing, reference_framing);
+    if (!known || (reference_valid && !reference_known)) begin
+      unchecked_loads++;
+    end else if (dut.irq_event !== expected) begin
+      fail($sformatf("status load sent %0d framing %0d sets events %0d, expected %0d (reference %0d %0d%0s)",
+                     dut.status_hold_sent, dut.status_hold_framing, dut.irq_event, expected, reference_sent,
+                     reference_framing, same_period ? "" : " of another reset period"));
+    end else if (reference_valid && epoch != reference_epoch) begin
+      reset_loads++;
+    end
+    reference_valid   = 1'b1;
+    reference_known   = known;
+    reference_epoch   = epoch;
+    reference_sent    = dut.status_hold_sent;
+    reference_framing = dut.status_hold_framing;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -518,14 +589,14 @@ module registers_tb;
   end
 
   logic [37:0] snapshot_hold_all;
-  logic [95:0] status_hold_all;
+  logic [96:0] status_hold_all;
 
   assign snapshot_hold_all = {dut.snapshot_hold_modulation, dut.snapshot_hold_coefs, dut.snapshot_hold_mu};
-  assign status_hold_all   = {dut.status_hold_sent, dut.status_hold_started, dut.status_hold_estimates,
-                              dut.status_hold_framing, dut.status_hold_noise};
+  assign status_hold_all   = {dut.status_hold_first, dut.status_hold_sent, dut.status_hold_started,
+                              dut.status_hold_estimates, dut.status_hold_framing, dut.status_hold_noise};
 
   logic [37:0] snapshot_hold_last;
-  logic [95:0] status_hold_last;
+  logic [96:0] status_hold_last;
 
   // The holding registers change only on their own clock's rising edge.
   always @(negedge hclk) begin
@@ -797,7 +868,7 @@ module registers_tb;
     ahb_size  = 3'd2;
     ahb_addr  = ADDRESS_NP_COEF;
     ahb_wdata = 32'h7777_7777;
-    repeat (4) begin
+    repeat (host_reset_cycles) begin
       @(negedge hclk);
       if (!ahb_readyout || ahb_resp) begin
         fail("response during hresetn");
@@ -816,7 +887,7 @@ module registers_tb;
     #0.1;
     hresetn = 1'b0;
     model_reset();
-    repeat (4) @(posedge hclk);
+    repeat (host_reset_cycles) @(posedge hclk);
     #0.1;
     hresetn = 1'b1;
     queue.push_back(make_transfer(1'b1, ADDRESS_EST_MU, 32'd7));
@@ -830,7 +901,7 @@ module registers_tb;
     #0.1;
     hresetn = 1'b0;
     model_reset();
-    repeat (4) @(posedge hclk);
+    repeat (host_reset_cycles) @(posedge hclk);
     #0.1;
     hresetn = 1'b1;
     item = make_transfer(1'b1, ADDRESS_MOD, 32'd0);
@@ -917,7 +988,7 @@ module registers_tb;
     #0.1;
     sent_value    = 16'd7;
     framing_value = 16'd9;
-    repeat (4) @(posedge hclk);
+    repeat (host_reset_cycles) @(posedge hclk);
     #0.1;
     hresetn = 1'b1;
     wait_status_loads(2);
@@ -926,6 +997,18 @@ module registers_tb;
     expect_register(ADDRESS_FRAMING, 32'd9);
     set_status(16'd8, 16'd9);
     expect_irq_status(2'd1, "second transfer after hresetn");
+    write_register(ADDRESS_IRQ_STATUS, 32'd3);
+
+    // a sample reset from counts above 32,768 sets nothing, since the first
+    // transfer after it only loads the reference
+    set_status(16'd40000, 16'd40000);
+    write_register(ADDRESS_IRQ_STATUS, 32'd3);
+    pulse_rst_n(smp_reset_cycles);
+    wait_status_loads(2);
+    expect_irq_status(2'd0, "sample reset from 40,000");
+    expect_register(ADDRESS_BLOCKS, 32'd0);
+    set_status(16'd1, 16'd1);
+    expect_irq_status(2'd3, "increase after the sample reset");
     write_register(ADDRESS_IRQ_STATUS, 32'd3);
   endtask
 
@@ -1007,7 +1090,7 @@ module registers_tb;
 
     // a snapshot requested in the first cycle after the release
     rst_n = 1'b0;
-    repeat (4) @(posedge clk_smp);
+    repeat (smp_reset_cycles) @(posedge clk_smp);
     #0.1;
     rst_n            = 1'b1;
     snapshot_request = 1'b1;
@@ -1091,9 +1174,9 @@ module registers_tb;
         begin
           #(0.5 * step);
           if (sample_side) begin
-            pulse_rst_n(reset_cycles);
+            pulse_rst_n(smp_reset_cycles);
           end else begin
-            pulse_hresetn(reset_cycles);
+            pulse_hresetn(host_reset_cycles);
           end
         end
         begin
@@ -1184,17 +1267,17 @@ module registers_tb;
       end
       case ($urandom % 3)
         0: begin
-          pulse_hresetn(reset_cycles + $urandom % 4);
+          pulse_hresetn(host_reset_cycles + $urandom % 4);
         end
         1: begin
-          pulse_rst_n(reset_cycles + $urandom % 4);
+          pulse_rst_n(smp_reset_cycles + $urandom % 4);
         end
         default: begin
           fork
-            pulse_hresetn(reset_cycles + $urandom % 4);
+            pulse_hresetn(host_reset_cycles + $urandom % 4);
             begin
               #(0.001 * ($urandom % 60_000));
-              pulse_rst_n(reset_cycles + $urandom % 4);
+              pulse_rst_n(smp_reset_cycles + $urandom % 4);
             end
           join
         end
@@ -1263,8 +1346,9 @@ module registers_tb;
     wait_snapshot(2000);
     wait_status_loads(2);
 
-    $display("transfers %0d, error responses %0d, status loads %0d, snapshot loads %0d, busy ends %0d",
-             transfers_done, transfers_error, status_loads, snapshot_loads, busy_falls);
+    $display("transfers %0d, error responses %0d, status loads %0d (%0d across a sample reset, %0d unchecked), %0s",
+             transfers_done, transfers_error, status_loads, reset_loads, unchecked_loads,
+             $sformatf("snapshot loads %0d, busy ends %0d", snapshot_loads, busy_falls));
     if (status_loads < 100 || snapshot_loads < 100) begin
       fail("too few handshakes");
     end

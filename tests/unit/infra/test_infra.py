@@ -4,7 +4,8 @@
 # ============================================================================
 """Lint the clock, register, stream and SRAM wrapper modules, then build and
 run their unit testbenches. Every run must end with PASS; the collision runs
-of the SRAM bench must fail."""
+of the SRAM bench and the register runs with resets below the minimum must
+fail."""
 
 import argparse
 import os
@@ -58,6 +59,10 @@ BENCHES = {
 }
 
 # (bench, simulator, plusargs, must pass)
+# The register runs reset each side for the specification's minimum length
+# by default. Runs at other clocks scale a length where the other side's clock
+# is slower, so that it still covers three edges of that clock with the same
+# margin, and two runs below the minimum must fail.
 RUNS = [
     ("clocks", "verilator", "+seed=1", True),
     ("clocks", "verilator", "+seed=2", True),
@@ -65,9 +70,11 @@ RUNS = [
     ("registers", "verilator", "+seed=1", True),
     ("registers", "verilator", "+seed=2 +hclk_ns=19.97", True),
     ("registers", "verilator", "+seed=3 +hclk_ns=21.3 +smp_ns=12.47", True),
-    ("registers", "verilator", "+seed=4 +hclk_ns=7.3", True),
+    ("registers", "verilator", "+seed=4 +hclk_ns=7.3 +host_reset_cycles=11", True),
     ("registers", "verilator", "+seed=5 +smp_ns=9.7", True),
-    ("registers", "verilator", "+seed=6 +hclk_ns=41.7", True),
+    ("registers", "verilator", "+seed=6 +hclk_ns=41.7 +smp_reset_cycles=17", True),
+    ("registers", "verilator", "+seed=9 +smp_reset_cycles=2", False),
+    ("registers", "verilator", "+seed=8 +hclk_ns=7.3 +host_reset_cycles=2", False),
     ("input", "verilator", "+seed=1", True),
     ("input", "verilator", "+seed=2 +slow_snapshots=1", True),
     ("input", "verilator", "+seed=3 +slow_release=1", True),
