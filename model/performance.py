@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--esn0", type=float, default=23.0)
     parser.add_argument("--modulation", type=int, default=1)
     parser.add_argument("--mu", type=int, default=4)
-    parser.add_argument("--excess-span", type=int, default=16)
+    parser.add_argument("--excess-span", type=int, default=fde.package_excess_span(vectors.PACKAGE))
     parser.add_argument("--seed", type=int, default=1601)
     arguments = parser.parse_args()
     if arguments.settle >= arguments.blocks:

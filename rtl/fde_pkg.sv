@@ -7,7 +7,7 @@ package fde_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int EXCESS_SPAN      = 16;
+  localparam int EXCESS_SPAN      = 8;
   localparam int TAPS             = 33 + EXCESS_SPAN;
   localparam int TAIL_PRODUCTS    = EXCESS_SPAN * (EXCESS_SPAN + 1) / 2;
   localparam int TAIL_LANES       = (TAIL_PRODUCTS + 22) / 23;

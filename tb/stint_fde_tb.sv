@@ -634,14 +634,14 @@ module stint_fde_tb;
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
-  // rst_smp_n: asserted off the clock edges, held exactly four clk_smp
-  // periods, so four rising edges see it low. The input restarts at block 0
+  // rst_smp_n: asserted off the clock edges, held exactly the minimum of
+  // eight clk_smp periods, so eight rising edges see it low. The input restarts at block 0
   // and offers sample 0 throughout the reset and from the first cycle after.
   task automatic pulse_sample_reset(input real fraction);
     #(fraction * smp_period);
     rst_smp_n     = 1'b0;
     input_restart = 1'b1;
-    #(4.0 * smp_period);
+    #(8.0 * smp_period);
     rst_smp_n = 1'b1;
   endtask
 
