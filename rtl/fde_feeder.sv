@@ -87,7 +87,9 @@ module fde_feeder
   logic        lookup_channel;
   logic [7:0]  lookup_point;
   logic [5:0]  lookup_index;
+  logic [5:0]  read_index;
   logic [23:0] ring_sample;
+  logic [31:0] tap_sample;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,7 +100,9 @@ module fde_feeder
       lookup_channel <= 1'b0;
       lookup_point   <= 8'd0;
       lookup_index   <= 6'd0;
+      read_index     <= 6'd0;
     end else begin
+      read_index     <= point[5:0];
       read_valid     <= point_valid;
       read_channel   <= point_channel;
       read_point     <= point;
@@ -115,12 +119,15 @@ module fde_feeder
 
   // The macro's read data is valid only around the edge that ends the cycle
   // after the read, so it is captured there with no logic in front.
+  // The estimator's tap multiplexer gets a cycle of its own: the index goes
+  // out from the read stage and the tap is registered at the lookup stage.
   always_ff @(posedge clk) begin
     ring_sample <= ring_dout1;
+    tap_sample  <= estimator_tap_value;
   end
 
   assign acc_index           = lookup_index[4:0];
-  assign estimator_tap_index = lookup_index;
+  assign estimator_tap_index = read_index;
 
   // ---------------------------------------------------------------------------
   // Sample scaling and tail add
@@ -144,7 +151,7 @@ module fde_feeder
     assign forward_word[16 * part +: 16] = (sum[26:15] == {12{sum[15]}}) ? sum[15:0] : (sum[26] ? 16'h8000 : 16'h7FFF);
   end
 
-  assign channel_word = (lookup_point < 8'(TAPS)) ? estimator_tap_value : 32'd0;
+  assign channel_word = (lookup_point < 8'(TAPS)) ? tap_sample : 32'd0;
 
   // ---------------------------------------------------------------------------
   // Engine input register

@@ -45,13 +45,17 @@ module fde_output
   assign pop        = m_axis_tvalid && m_axis_tready;
   assign block_done = pop && m_axis_tlast;
 
+  logic block_sent;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending     <= 1'b0;
       reads_left  <= 1'b0;
       read_symbol <= 8'd0;
       blocks_sent <= 16'd0;
+      block_sent  <= 1'b0;
     end else begin
+      block_sent <= block_done;
       if (send_start && send_enable) begin
         sending     <= 1'b1;
         reads_left  <= 1'b1;
@@ -67,7 +71,8 @@ module fde_output
           end
         end
       end
-      if (block_done) begin
+      // counted a cycle late, so that m_axis_tready does not reach the counter
+      if (block_sent) begin
         blocks_sent <= blocks_sent + 16'd1;
       end
     end

@@ -18,7 +18,7 @@ package fde_pkg;
   // ---------------------------------------------------------------------------
   // Pipeline depths that the schedule is built on
   // ---------------------------------------------------------------------------
-  localparam int TRANSFORM_DEPTH  = 18;
+  localparam int TRANSFORM_DEPTH  = 21;
   localparam int TRANSFORM_DELAY  = 256 + TRANSFORM_DEPTH;
   localparam int WEIGHTING_DEPTH  = 12;
   localparam int WEIGHTS_DEPTH    = 8;

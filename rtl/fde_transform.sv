@@ -40,10 +40,10 @@ module fde_transform
   // Depth
   // --------------------------------------------------------------------------
   // Beyond the 255 cycles of the stage delays, a point passes the input
-  // register, one register per stage, three per rotator and the output
+  // register, one register per stage, four per rotator and the output
   // register. A plain delay before the output makes up TRANSFORM_DELAY.
   localparam int STAGE_DELAY = 255;
-  localparam int PIPELINE    = 1 + 8 + 3 * 3 + 1;
+  localparam int PIPELINE    = 1 + 8 + 3 * 4 + 1;
   localparam int PADDING     = TRANSFORM_DELAY - STAGE_DELAY - PIPELINE;
 
   if (PADDING < 0) begin : depth_check

@@ -101,13 +101,26 @@ module fde_transform_rotator
   end
 
   // --------------------------------------------------------------------------
-  // Sum, rounding and saturation
+  // Products
   // --------------------------------------------------------------------------
+  logic signed [32:0] product_sum;
   logic signed [32:0] product_real;
   logic signed [32:0] product_imag;
 
-  assign product_real = (33'(sum_high) <<< 8) + 33'(sum_low) - (33'(imag_high) <<< 8) - 33'(imag_low) + 33'sd8192;
-  assign product_imag = (33'(sum_high) <<< 8) + 33'(sum_low) + (33'(real_high) <<< 8) + 33'(real_low) + 33'sd8192;
+  always_ff @(posedge clk) begin
+    product_sum  <= (33'(sum_high) <<< 8) + 33'(sum_low);
+    product_real <= (33'(real_high) <<< 8) + 33'(real_low);
+    product_imag <= (33'(imag_high) <<< 8) + 33'(imag_low);
+  end
+
+  // --------------------------------------------------------------------------
+  // Sum, rounding and saturation
+  // --------------------------------------------------------------------------
+  logic signed [32:0] result_real;
+  logic signed [32:0] result_imag;
+
+  assign result_real = product_sum - product_imag + 33'sd8192;
+  assign result_imag = product_sum + product_real + 33'sd8192;
 
   function automatic logic [15:0] saturate(input logic signed [32:0] value);
     logic signed [18:0] shifted;
@@ -122,14 +135,14 @@ module fde_transform_rotator
   endfunction
 
   always_ff @(posedge clk) begin
-    out_data <= {saturate(product_imag), saturate(product_real)};
+    out_data <= {saturate(result_imag), saturate(result_real)};
   end
 
   // --------------------------------------------------------------------------
   // Frame position
   // --------------------------------------------------------------------------
   fde_transform_tracker #(
-    .LENGTH (3)
+    .LENGTH (4)
   ) u_tracker (
     .clk       (clk),
     .rst_n     (rst_n),

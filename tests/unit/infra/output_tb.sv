@@ -258,6 +258,7 @@ module output_tb;
   int          received;
   int          blocks_expected;
   int          sent_count;
+  int          counted_count;
   int          stall_left;
   logic [31:0] held_data;
   logic        held_user;
@@ -277,6 +278,7 @@ module output_tb;
       block_active = 1'b0;
       draining     = 1'b0;
       sent_count   = 0;
+      counted_count = 0;
       if (m_axis_tvalid) begin
         fail("tvalid high in reset");
       end
@@ -284,9 +286,11 @@ module output_tb;
       if (drained !== !block_active) begin
         fail($sformatf("drained %0d with a block %0s", drained, block_active ? "in progress" : "done"));
       end
-      if (blocks_sent !== 16'(sent_count)) begin
-        fail($sformatf("blocks_sent %0d, expected %0d", blocks_sent, sent_count));
+      // blocks_sent counts a block one cycle after its last transfer
+      if (blocks_sent !== 16'(counted_count)) begin
+        fail($sformatf("blocks_sent %0d, expected %0d", blocks_sent, counted_count));
       end
+      counted_count = sent_count;
 
       // a valid transfer stays with the same data until it is taken
       if (held_valid && (!m_axis_tvalid || m_axis_tdata !== held_data || m_axis_tuser !== held_user ||
@@ -455,6 +459,7 @@ module output_tb;
     blocks_expected = 0;
     stall_left      = 0;
     sent_count      = 0;
+    counted_count   = 0;
     longest_block   = 0;
     longest_drain   = 0;
     block_reads     = 0;
