@@ -54,6 +54,7 @@ module stint_fde_tb;
   real    hclk_period = 20.0;
   real    hclk_offset = 0.0;
   longint watchdog_limit = 200000;
+  bit     hclk_stopped   = 1'b0;
   string  waiting_for = "start";
 
   // --------------------------------------------------------------------------
@@ -90,6 +91,9 @@ module stint_fde_tb;
   logic        scan_en       = 1'b0;
   logic [7:0]  scan_in       = '0;
   wire  [7:0]  scan_out;
+
+  // The register block runs on clk_smp in test mode.
+  wire         bus_clock     = test_mode ? clk_smp : hclk;
 
   // Another slave's wait states pull HREADY low while this one is idle.
   logic        other_wait    = 1'b0;
@@ -189,7 +193,7 @@ module stint_fde_tb;
       begin
         #(hclk_offset);
         forever begin
-          hclk = 1'b1;
+          hclk = !hclk_stopped;
           #(hclk_period / 2.0);
           hclk = 1'b0;
           #(hclk_period / 2.0);
@@ -299,6 +303,7 @@ module stint_fde_tb;
   int     tuser_count       = 0;
   int     accepted_total    = 0;
   logic [2:0] accept_history = '0;
+  realtime    accept_time    = 0.0;
 
   // clk_smp cycles from one offer to the next
   function automatic int input_interval(input int index);
@@ -343,6 +348,7 @@ module stint_fde_tb;
       input_next_offer = input_offer_start + input_interval(input_next);
       input_next++;
       accepted_total++;
+      accept_time = $realtime;
     end
     accept_history = {accept_history[1:0], accepted};
     if (input_restart) begin
@@ -555,13 +561,13 @@ module stint_fde_tb;
       bus_waits[i]      = 0;
     end
     if (!aligned) begin
-      @(posedge hclk);
+      @(posedge bus_clock);
       #(DRIVE_DELAY);
     end
     bus_address(0, count);
 
     forever begin
-      @(posedge hclk);
+      @(posedge bus_clock);
       ready = ahb_ready;
       if (data_slot >= 0) begin
         if (ready) begin
@@ -727,6 +733,10 @@ module stint_fde_tb;
   task automatic run_stream(input pace_t pace);
     load_set(main_set);
     stream_from_set();
+    apply_plan(0);
+    for (int block = 1; block < set_blocks; block++) begin
+      if (plan_has(block)) fail({"test main takes register writes for block 0 only, set ", main_set});
+    end
     out_limit      = expected_count;
     input_pace     = pace;
     sink_open      = 1'b1;
@@ -781,10 +791,11 @@ module stint_fde_tb;
     sink_open      = 1'b1;
     sink_jitter    = 1'b1;
     input_stop     = stream_count;
-    watchdog_limit = smp_cycle + 2048 * (set_blocks + 4) + 8000;
+    watchdog_limit = smp_cycle + 2048 * (set_blocks + 4) + 10000;
     hold_output(1 * DATA, 40);
     hold_output(2 * DATA + 100, 300);
     hold_output(3 * DATA + DATA - 1, 1000);
+    hold_output(4 * DATA + 12, 1600);
     hold_output(5 * DATA, 1000);
     hold_output(6 * DATA + 37, 40);
     hold_output(7 * DATA + DATA - 1, 300);
@@ -927,6 +938,101 @@ module stint_fde_tb;
     note($sformatf("%s: BLOCKS 0x%08h, ESTIMATES %0d, NOISE 0x%08h", what, blocks_value, estimates[15:0], noise));
   endtask
 
+  // rst_smp_n that cuts a status transfer, swept over its delay after a
+  // framing discard. A transfer taken before the reset still carries the
+  // counts from before it, so an increase that reaches FRAMING while the
+  // reset is low must also set the framing bit.
+  task automatic status_cut_by_reset();
+    logic [31:0] count_before;
+    logic [31:0] count_during;
+    logic [31:0] status;
+    realtime     target;
+    int          increases;
+    increases = 0;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      wait_smp(100);
+      reg_read(REG_FRAMING, count_before);
+      reg_write(REG_IRQ_STATUS, 32'h3);
+      reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before a cut status transfer");
+
+      // the input restarted at the last rst_smp_n pulse, so the stream starts here
+      stream_count = input_next;
+      stream_junk(1, 1'b0);
+      input_stop = stream_count;
+      wait_accepted(stream_count, "a stray sample before rst_smp_n");
+      target = accept_time + 5.0 * real'(attempt);
+      if (target > $realtime) #(target - $realtime);
+
+      // held longer than the minimum, so that the cut transfer has ended
+      rst_smp_n = 1'b0;
+      fork
+        #(40.0 * smp_period);
+        begin
+          wait_hclk(12);
+          reg_read(REG_FRAMING, count_during);
+          reg_read(REG_IRQ_STATUS, status);
+        end
+      join
+      rst_smp_n = 1'b1;
+
+      if (count_during == count_before + 32'd1) begin
+        increases++;
+        if (!status[1]) fail($sformatf("FRAMING rose to %0d under rst_smp_n without the framing bit (delay %0d ns)",
+                                       count_during, 5 * attempt));
+      end else if (count_during == count_before) begin
+        if (status[1]) fail($sformatf("framing bit set under rst_smp_n, FRAMING still %0d", count_during));
+      end else begin
+        fail($sformatf("FRAMING reads %0d under rst_smp_n, %0d before one discard", count_during, count_before));
+      end
+      wait_smp(150);
+      reg_expect(REG_FRAMING, 32'h0, "FRAMING after a cut status transfer");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    note($sformatf("rst_smp_n 0 to 315 ns after a discard: the increase reached FRAMING under the reset %0d of 64 times, each with its bit",
+                   increases));
+  endtask
+
+  // test mode: hclk stopped, the register block on clk_smp
+  task automatic test_mode_bus();
+    logic [31:0] value;
+    rst_smp_n = 1'b0;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    wait_hclk(4);
+    hclk_stopped = 1'b1;
+    test_mode    = 1'b1;
+    wait_smp(8);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+
+    reg_expect(REG_ID, ID_VALUE, "ID in test mode");
+    reg_expect(REG_MOD, MOD_RESET, "MOD in test mode");
+    reg_write(REG_NP_COEF, 32'h1357_9BDF);
+    reg_expect(REG_NP_COEF, 32'h1357_9BDF, "NP_COEF in test mode");
+    bus_request[0]      = request(1'b1, REG_MOD, 32'h0);
+    bus_request[0].size = 3'd1;
+    bus_run(1, 1'b0);
+    check_error(0, "halfword write in test mode");
+    note("test mode: AHB-Lite on clk_smp with hclk stopped, read, write and ERROR");
+
+    @(posedge clk_smp);
+    #(DRIVE_DELAY);
+    hresetn      = 1'b0;
+    test_mode    = 1'b0;
+    hclk_stopped = 1'b0;
+    wait_hclk(4);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+    rst_smp_n = 1'b1;
+    wait_smp(150);
+    check_configuration_reset("after test mode");
+    check_status_reset("after test mode");
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h after test mode", value));
+    note("functional mode again after test mode and both resets");
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     load_set(main_set);
@@ -935,7 +1041,7 @@ module stint_fde_tb;
     input_pace     = PACE_NOMINAL;
     sink_open      = 1'b1;
     input_stop     = 0;
-    watchdog_limit = smp_cycle + 2048 * 10 + 8000;
+    watchdog_limit = smp_cycle + 2048 * 10 + 8000 + 64 * 400;
 
     // reset values
     waiting_for = "register accesses";
@@ -1179,6 +1285,9 @@ module stint_fde_tb;
     note("rst_smp_n alone: registers kept, status reset, decrease sets nothing");
     reg_write(REG_MOD, MOD_RESET);
     reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    status_cut_by_reset();
+    test_mode_bus();
   endtask
 
   // --------------------------------------------------------------------------
