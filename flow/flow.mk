@@ -1,0 +1,122 @@
+# ==============================================================================
+#  flow.mk  Synthesis and placement of stint_fde
+# ==============================================================================
+
+include flow/settings.mk
+
+FLOW_BUILD    ?= build/flow
+FLOW_DESIGN   ?= design.json
+FLOW_SDC      ?= constraints/func.sdc
+NUM_CORES     ?= 6
+OPENROAD      ?= openroad
+FLOW_PYTHON   ?= python3
+FLOOR_ODB     ?= $(FLOW_BUILD)/detail_place.odb
+
+FLOW_MACROS    = sky130_sram_2kbyte_1rw1r_32x512_8 \
+                 sky130_sram_1kbyte_1rw1r_32x256_8 \
+                 sky130_sram_1kbyte_1rw1r_8x1024_8
+FLOW_VIEWS     = $(FLOW_BUILD)/views
+SRAM_HOME      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+export FLOW_BUILD FLOW_SDC FLOW_MACROS FLOW_VIEWS NUM_CORES
+
+flow_rtl       = $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
+flow_views     = $(foreach name,$(FLOW_MACROS),$(FLOW_VIEWS)/$(name).lef $(FLOW_VIEWS)/$(name).lib)
+
+.PHONY: synth floorplan gpl place check-floorplan flow-clean
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_BUILD)/synth.odb
+floorplan: $(FLOW_BUILD)/scan.odb
+gpl: $(FLOW_BUILD)/global_place.odb
+place: $(FLOW_BUILD)/detail_place.odb
+
+check-floorplan: $(FLOOR_ODB)
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(FLOOR_ODB) flow/settings.mk
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# ------------------------------------------------------------------------------
+#  SRAM views
+# ------------------------------------------------------------------------------
+
+# The LEF copies give every input pin a gate area, so that the antenna repair
+# protects nets into the macros. The Liberty copies drop the 0.04 ns input slew
+# limit, which no driver meets at ss_100C_1v60; the SDC sets the limit instead.
+$(FLOW_VIEWS)/%.lef: $(SRAM_HOME)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^VERSION .*/VERSION 5.8 ;/' \
+	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(FLOW_VIEWS)/%.lib: $(SRAM_HOME)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# ------------------------------------------------------------------------------
+#  Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the checksums of a step's inputs, and the stage settings as
+# make sees them, and is rewritten only when they change. A step then reruns on
+# a change of content or of a setting given on the command line, not of date
+# or of folder.
+flow_settings = $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
+
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | cut -d ' ' -f 1 > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+#  Synthesis
+# ------------------------------------------------------------------------------
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
+       FLOW_ROOT=$(CURDIR) \
+       FLOW_VIEWS=$(CURDIR)/$(FLOW_VIEWS) \
+       FLOW_RTL="$(abspath $(flow_rtl))" \
+       FLOW_MACROS="$(FLOW_MACROS)" \
+       NUM_CORES=$(NUM_CORES)
+orfs_results = $(FLOW_BUILD)/orfs/results/sky130hd/stint_fde/base
+
+$(FLOW_BUILD)/stamps/synth.sum: $(flow_views) FORCE
+	@test -n "$(flow_rtl)" || { echo "no RTL files in $(FLOW_DESIGN)"; exit 1; }
+	$(call stamp,$(FLOW_DESIGN) $(flow_rtl) flow/config.mk $(flow_views))
+
+$(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/stamps/synth.sum
+	$(orfs) clean_synth
+	$(orfs) synth
+	cp $(orfs_results)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	cp $(orfs_results)/1_synth.odb $@
+
+# ------------------------------------------------------------------------------
+#  Floorplan and placement stages
+# ------------------------------------------------------------------------------
+
+# Each stage reads the database of the one before it and writes its own.
+define flow_stage
+$(FLOW_BUILD)/stamps/$(1).sum: $(FLOW_BUILD)/$(2).odb FORCE
+	$$(call stamp,$(FLOW_BUILD)/$(2).odb flow/$(1).tcl flow/stage.tcl $(FLOW_SDC) $(flow_views),$$(foreach name,$$(flow_settings),$$(name)=$$($$(name))))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1).sum
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	FLOW_INPUT=$(2) FLOW_STAGE=$(1) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) \
+	    -log $(FLOW_BUILD)/logs/$(1).log -exit flow/$(1).tcl
+endef
+
+$(eval $(call flow_stage,floorplan,synth))
+$(eval $(call flow_stage,macros,floorplan))
+$(eval $(call flow_stage,pins,macros))
+$(eval $(call flow_stage,taps,pins))
+$(eval $(call flow_stage,grid,taps))
+$(eval $(call flow_stage,scan,grid))
+$(eval $(call flow_stage,global_place,scan))
+$(eval $(call flow_stage,repair,global_place))
+$(eval $(call flow_stage,detail_place,repair))

@@ -1,0 +1,63 @@
+# ==============================================================================
+#  settings.mk  Settings of the floorplan and placement stages
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+
+# starting utilization (percent) and width to height of the core
+export CORE_UTILIZATION     = 45
+export CORE_ASPECT          = 5
+export CORE_MARGIN          = 10
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+
+# one row, west to east, bottom edges aligned, the last macro flush with the
+# east edge of the core
+export MACRO_ORDER          = u_ring u_dly0 u_dly1 u_freq u_wgt u_chan u_time u_dec
+export MACRO_ORIENT         = MX     MX     MX     MX     MX    R0     MX     R0
+export MACRO_CHANNEL        = 60
+export MACRO_HALO           = 5
+
+# ------------------------------------------------------------------------------
+#  Pins
+# ------------------------------------------------------------------------------
+
+# share of an edge that counts as its west or east end
+export PIN_END_SHARE        = 0.15
+# window (um) for clk_smp and rst_smp_n at mid-height of the west edge
+export PIN_MIDDLE_SPAN      = 20
+export PIN_LAYER_VERTICAL   = met2
+export PIN_LAYER_HORIZONTAL = met3
+
+# ------------------------------------------------------------------------------
+#  Power grid
+# ------------------------------------------------------------------------------
+
+export GRID_RAIL_WIDTH      = 0.48
+export GRID_STRAP_WIDTH     = 1.6
+export GRID_MET4_PITCH      = 27.14
+export GRID_MET5_PITCH      = 27.2
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+
+# first stages of the synchronizers stay plain flops
+export SCAN_PLAIN           = *.stage_meta*
+
+# ------------------------------------------------------------------------------
+#  Placement and repair
+# ------------------------------------------------------------------------------
+
+# platform cells kept out of repair: probes and low-power cells
+export DONT_USE             = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+export PLACE_DENSITY        = 0.55
+export SIGNAL_LAYERS        = met1 met4
+export CLOCK_LAYERS         = met3 met4
+export TIMING_CORNER        = ss_100C_1v60
+export SETUP_MARGIN         = 0.0
