@@ -441,8 +441,8 @@ u_dly1    sky130_sram_1kbyte_1rw1r_32x256_8     stage 1 delay write            s
 u_freq    sky130_sram_1kbyte_1rw1r_32x256_8     forward frame output           weighting reads (clk_smp)
 u_wgt     sky130_sram_1kbyte_1rw1r_32x256_8     weight computer (clk_blk)      weighting reads (clk_smp)
 u_chan    sky130_sram_1kbyte_1rw1r_32x256_8     channel frame output           weight computer (clk_blk)
-u_time    sky130_sram_1kbyte_1rw1r_32x256_8     inverse frame output, soft     slicer and output stream,
-                                                output write-back              alternate cycles
+u_time    sky130_sram_1kbyte_1rw1r_32x256_8     inverse frame output, soft     slicer (even phases) and
+                                                output write-back              output (other cycles)
 u_dec     sky130_sram_1kbyte_1rw1r_8x1024_8     slicer writes (clk_eq)         estimator reads (clk_blk)
 ========  ====================================  =============================  ==========================
 
@@ -665,3 +665,41 @@ Estimation (4 x ESTIMATOR_DURATION)          1648    1540    1580
 Estimation ended before the channel frame    136     244     204
 of block b+2
 ===========================================  ======  ======  ======
+
+15.3 Size
+---------
+
+The first synthesis counted the cells by unit at E = 16 and E = 8 (run record
+r01). E does not change the transform, the weighting or the weight computer,
+and at E = 8 the design comes nearest the planned 36,000 cells, so
+EXCESS_SPAN is 8. The planned size is corrected to the measured one: about
+90,000 cells in the flat synthesis, of which 13,700 are buffers, inverters and
+ties, and 0.63 mm2 of cells beside the 1.63 mm2 of macros. The core is sized
+from that synthesis at 45% (5,005 by 1,001 um).
+
+The cells of the first synthesis at E = 8 are listed by unit in the table
+below.
+
+=============  =======  ===================================================
+Unit           Cells    Main contents
+=============  =======  ===================================================
+u_transform    33,581   three pipelined twiddle rotators, eight butterfly
+                        stages, register delay lines of stages 2 to 7
+u_estimator    18,371   five tap lanes, 41 taps of 21 bits, sample ring
+u_weighting    13,405   two complex multipliers
+u_weights      12,182   squarers, reciprocal table, two multipliers
+u_regenerator  10,738   two product lanes, eight accumulators
+u_slicer       8,192    predictor, slicer, soft output
+other units    4,353    sequencer, registers, streams, clocks
+=============  =======  ===================================================
+
+15.4 Measured latencies
+-----------------------
+
+The engine depth p is 21 cycles (the plan allowed 24); the transform's unit
+test checks every output point at exactly 256 + p cycles after its input.
+The regeneration loop, from the last tentative decision to the first pass 2
+input that carries the wrap, is 70 clk_smp cycles at E = 8 against the limit
+of 288; the schedule fixes it, and the assertion ``tail_complete`` checks in
+every bench run that the accumulators are complete when the pass 2 tail
+points are fed.

@@ -12,7 +12,24 @@ clocks and an asynchronous AHB-Lite clock.
 
 ![Placed block](runs/layout_placed.png)
 
-FIGURES_TABLE
+The table gives the specification's targets against what has been measured.
+Each figure names the run or check that gave it; SRAM timing rests on the
+macros' typical-only views, so every timing figure is an estimate.
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Throughput | 2,048 clk_smp per block | 2,048 | bench workload run, `FIGURE block_cycles` |
+| Regeneration loop | at most 288 clk_smp | 70 | schedule calculator, asserted in every bench run |
+| Bit-exact output against the model | all runs | 12 of 12 bench runs, E = 8 and 24 span runs | `make bench`, `make span-test` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
+| clk_smp setup at ss_100C_1v60, placed | within about 5% of 12.5 ns (-0.63 ns) | RUN3_WNS ns | run r03, ideal clocks |
+| clk_eq, clk_blk, hclk setup, placed | -1.25, -2.5, -1.0 ns | RUN3_OTHER | run r03 |
+| Outline | 5:1 at 45% starting utilization | 5.000:1, 45.1% | floorplan check |
+| Signal layers | met1 to met4 | met1 to met4 | floorplan check |
+| Cells | about 36,000 planned | 89,886 (corrected, runs/r01) | flat synthesis |
+| Skew, insertion delay | 0.6 ns; 3.5 and 4.0 ns | not built (no clock tree yet) | - |
+| Static IR drop | 3% per rail | not run | - |
+| Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
 The block is **not signed off**. Figures above come from the commit named
 with each run in runs/.
@@ -54,4 +71,13 @@ check.
 
 ## Status
 
-OPEN_CLOSED
+Closed: the specification, interface and review documents; the reference
+model and its vectors; the full RTL at E = 8 with every unit and all eight
+memories; the testbench (12 runs, bit-exact against the model, block period
+2,048); mutants above their bars; the constraints of both modes; the flow
+through detailed placement with `signoff run --early` passing.
+
+Open (signoff/pending lists each): scan stitching, the clock tree, routing,
+GDS and every check that needs them; coverage is not measured yet; gate
+simulation is not run; placed clk_smp timing (RUN3_WNS ns) is short of the
+-0.63 ns aim. Five mutants survive with recorded reasons (runs/r04_mutants.rst).
