@@ -696,7 +696,7 @@ other units    4,353    sequencer, registers, streams, clocks
 15.4 Measured latencies
 -----------------------
 
-The engine depth p is 21 cycles (the plan allowed 24); the transform's unit
+The engine depth p is 21 cycles; the transform's unit
 test checks every output point at exactly 256 + p cycles after its input.
 The regeneration loop, from the last tentative decision to the first pass 2
 input that carries the wrap, is 70 clk_smp cycles at E = 8 against the limit

@@ -13,5 +13,5 @@ Run   Commit      Stage reached        WNS ns   TNS ns    Hold ns  Overflow  DRC
 r01   (RTL        synthesis by unit    -        -         -        -         -      100,822       r01_synthesis_by_unit.rst
       of 6161b36)                                                                   cells, E = 8
 r02   6161b36     detailed placement   -1.578   -127.6    0.58     -         -      50 % util.    r02_first_placement.rst
-r03   RUN3_COMMIT detailed placement   RUN3_WNS RUN3_TNS  RUN3_H   -         -      RUN3_UTIL     r03_placement.rst
+r03   9fab193     detailed placement   -0.111   -0.185    0.52     -         -      50 % util.    r03_placement.rst
 ====  ==========  ===================  =======  ========  =======  ========  =====  ============  ===============================

@@ -22,8 +22,8 @@ macros' typical-only views, so every timing figure is an estimate.
 | Regeneration loop | at most 288 clk_smp | 70 | schedule calculator, asserted in every bench run |
 | Bit-exact output against the model | all runs | 12 of 12 bench runs, E = 8 and 24 span runs | `make bench`, `make span-test` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
-| clk_smp setup at ss_100C_1v60, placed | within about 5% of 12.5 ns (-0.63 ns) | RUN3_WNS ns | run r03, ideal clocks |
-| clk_eq, clk_blk, hclk setup, placed | -1.25, -2.5, -1.0 ns | RUN3_OTHER | run r03 |
+| clk_smp setup at ss_100C_1v60, placed | within about 5% of 12.5 ns (-0.63 ns) | -0.111 ns | run r03, ideal clocks |
+| clk_eq, clk_blk, hclk setup, placed | -1.25, -2.5, -1.0 ns | +2.72, +4.96, +1.85 ns | run r03 |
 | Outline | 5:1 at 45% starting utilization | 5.000:1, 45.1% | floorplan check |
 | Signal layers | met1 to met4 | met1 to met4 | floorplan check |
 | Cells | about 36,000 planned | 89,886 (corrected, runs/r01) | flat synthesis |
@@ -50,7 +50,7 @@ with each run in runs/.
 `bash .ci/run` installs the Debian packages it needs and runs `make ci`:
 vector, table and ROM checks against their generators, the model's tests, the
 unit benches, the RTL at EXCESS_SPAN 8 and 24 against the model, the schedule
-calculator, `signoff run --only lock,design,bench`, the flow through global
+calculator, `signoff run --only lock,design,bench` and `--only mutants`, the flow through detailed
 placement, `signoff run --early` on the placed database, and the floorplan
 check.
 
@@ -79,5 +79,5 @@ through detailed placement with `signoff run --early` passing.
 
 Open (signoff/pending lists each): scan stitching, the clock tree, routing,
 GDS and every check that needs them; coverage is not measured yet; gate
-simulation is not run; placed clk_smp timing (RUN3_WNS ns) is short of the
--0.63 ns aim. Five mutants survive with recorded reasons (runs/r04_mutants.rst).
+simulation is not run; placed clk_smp setup is -0.111 ns with ideal clocks
+(run r03), inside the aim for placement but not met. Five mutants survive with recorded reasons (runs/r04_mutants.rst).
