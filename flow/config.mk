@@ -46,4 +46,7 @@ export SYNTH_ARGS          = -noabc
 # a memory and maps to logic. The platform's guard stops at 4,096 bits.
 export SYNTH_MEMORY_MAX_BITS = 8192
 
+# Register arrays keep the RTL's element names
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_names.tcl
+
 export SKIP_REPORT_METRICS = 1

@@ -93,7 +93,7 @@ orfs_results = $(FLOW_BUILD)/orfs/results/sky130hd/stint_fde/base
 
 $(FLOW_BUILD)/stamps/synth.sum: $(flow_views) FORCE
 	@test -n "$(flow_rtl)" || { echo "no RTL files in $(FLOW_DESIGN)"; exit 1; }
-	$(call stamp,$(FLOW_DESIGN) $(flow_rtl) flow/config.mk $(flow_views))
+	$(call stamp,$(FLOW_DESIGN) $(flow_rtl) flow/config.mk flow/synth_names.tcl $(flow_views))
 
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/stamps/synth.sum
 	$(orfs) clean_synth
