@@ -15,7 +15,12 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The cloned branch gates gave test_mode and scan_en loads along the whole
+# strip, and case analysis hides both nets from repair, so it is lifted
+# around repair_design.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # conb_1 beside some cells breaks npc.2 once legalized

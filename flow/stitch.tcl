@@ -152,6 +152,18 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 close $report
 
+# The scan inputs had no load when the ports were buffered
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port scan_in\[$index\]
+  set name input_scan_in_$index
+  set port_net [[$block findBTerm $port] getNet]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$port_net getName] -buffer_name $name -net_name ${name}_net
+  # insert_buffer numbers the names that it is given
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  [[$buffer findITerm X] getNet] rename ${name}_net
+  $buffer rename $name
+}
+
 # ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
