@@ -27,7 +27,10 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 #  Antennas
 # ------------------------------------------------------------------------------
 
-repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30
+# The detailed router lays longer met3 runs than the guides on some nets, and
+# no repair after it has converged, so the guides are held well under the
+# limit.
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $build/reports/antenna_global.rpt
 
 # ------------------------------------------------------------------------------
