@@ -81,7 +81,9 @@ set net [trunk_stage clock_root $root_x $pin_y $port_net]
 # the crossing channel. The split feeds a root in each band, the north one
 # through the channel, and each root divides with equal wire into eight taps:
 # a repeater, then three levels of halving. Every tap then sees the same ten
-# inverters, so the number of repeaters before the split is odd.
+# inverters, so the number of repeaters before the split is odd. Where the
+# trunk branches, each branch gets a driver of its own beside the other,
+# which halves the load of the slowest stages.
 set centre_x $crossing_x
 set split_y [expr {$band_y(north) - $spacing}]
 set path [distance $root_x $pin_y $centre_x $split_y]
@@ -101,20 +103,20 @@ for {set index 1} {$index <= $repeaters} {incr index} {
   }
   set net [trunk_stage clock_trunk_$index $x $y $net]
 }
-set split [trunk_stage clock_split $centre_x $split_y $net]
 
 set taps {}
 foreach band {south north} {
   set y $band_y($band)
-  set root [trunk_stage clock_${band}_root $centre_x $y $split]
+  set split [trunk_stage clock_split_$band $centre_x $split_y $net]
   foreach side {west east} sign {-1 1} {
-    set repeater [trunk_stage clock_${band}_${side} [expr {$centre_x + $sign * $width / 8}] $y $root]
+    set root_side [trunk_stage clock_${band}_root_$side $centre_x $y $split]
+    set repeater [trunk_stage clock_${band}_${side} [expr {$centre_x + $sign * $width / 8}] $y $root_side]
     set level1_x [expr {$centre_x + $sign * $width / 4}]
-    set level1 [trunk_stage clock_${band}_${side}_1 $level1_x $y $repeater]
     foreach sign2 {-1 1} index2 {0 1} {
+      set level1 [trunk_stage clock_${band}_${side}_1_$index2 $level1_x $y $repeater]
       set level2_x [expr {$level1_x + $sign2 * $width / 8}]
-      set level2 [trunk_stage clock_${band}_${side}_2_$index2 $level2_x $y $level1]
-      foreach sign3 {-1 1} {
+      foreach sign3 {-1 1} index3 {0 1} {
+        set level2 [trunk_stage clock_${band}_${side}_2_${index2}_$index3 $level2_x $y $level1]
         set tap_x [expr {$level2_x + $sign3 * $width / 16}]
         set tap_index [llength [lsearch -all -index 0 $taps $band]]
         set tap [trunk_stage clock_tap_${band}_$tap_index $tap_x $y $level2]
@@ -147,6 +149,13 @@ proc nearest_tap {iterm} {
   return [list $band $best]
 }
 
+# The SRAMs get branches of their own. Behind a gate that also feeds flops,
+# the tree builder puts them on a separate subtree with one more level, and
+# that branch then set the latency for every other.
+proc sink_kind {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] isBlock] ? "macros" : "flops"}]
+}
+
 set gates(clk_eq)  [$block findInst u_clocks.u_gate_eq.u_cell]
 set gates(clk_blk) [$block findInst u_clocks.u_gate_blk.u_cell]
 # The hclk mux takes clk_smp straight from its tap, ahead of the delay cells
@@ -164,7 +173,7 @@ foreach iterm $sinks {
     }
     continue
   }
-  dict lappend groups [list clk_smp {*}[nearest_tap $iterm]] $iterm
+  dict lappend groups [list clk_smp {*}[nearest_tap $iterm] [sink_kind $iterm]] $iterm
 }
 foreach clock {clk_eq clk_blk} {
   if {$gates($clock) eq "NULL"} {
@@ -174,7 +183,7 @@ foreach clock {clk_eq clk_blk} {
   foreach iterm [$divided_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     $iterm disconnect
-    dict lappend groups [list $clock {*}[nearest_tap $iterm]] $iterm
+    dict lappend groups [list $clock {*}[nearest_tap $iterm] [sink_kind $iterm]] $iterm
   }
 }
 
@@ -185,9 +194,8 @@ foreach clock {clk_eq clk_blk} {
 # Every register sits behind one gate cell fed by its tap, so that all three
 # clocks see the same insertion. A divided clock's gate is cloned for each
 # group of its registers and keeps the enable of the original. Free clk_smp
-# groups get the same cell with its enable tied high. A large group is cut
-# into slices along the strip, so that no local tree grows much deeper than
-# the others.
+# groups get the same cell with its enable tied high. A large group is
+# halved into compact parts, so that no gate drives a long wire.
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set tie_master  [[ord::get_db] findMaster $::env(CLOCK_TIE_CELL)]
 set test_net [[$gates(clk_eq) findITerm SCE] getNet]
@@ -195,22 +203,42 @@ set gate_nets {}
 set branch_gates {}
 set used_original {}
 
-proc sink_x {iterm} {
+proc sink_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
-  return [expr {$found ? $x : [lindex [[$iterm getInst] getLocation] 0]}]
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# halves along the wider side until no part holds more than the limit
+proc clusters {members limit} {
+  if {[llength $members] <= $limit} {
+    return [list $members]
+  }
+  set points [lmap iterm $members {list $iterm {*}[sink_xy $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 $half-1] $limit] [clusters [lrange $sorted $half end] $limit]]
 }
 
 foreach entry $taps {
   lassign $entry band tap_index tap_x tap_y tap_net
-  foreach clock {clk_smp clk_eq clk_blk} {
-    set key [list $clock $band $tap_index]
+  foreach {clock kind} {clk_smp flops clk_smp macros clk_eq flops clk_eq macros clk_blk flops clk_blk macros} {
+    set key [list $clock $band $tap_index $kind]
     if {![dict exists $groups $key]} continue
-    set members [lsort -command {apply {{a b} {expr {[sink_x $a] - [sink_x $b]}}}} [dict get $groups $key]]
-    set slices [expr {([llength $members] + $::env(CLOCK_GROUP_LIMIT) - 1) / $::env(CLOCK_GROUP_LIMIT)}]
-    set slice_size [expr {([llength $members] + $slices - 1) / $slices}]
-    for {set slice 0} {$slice < $slices} {incr slice} {
-      set slice_members [lrange $members [expr {$slice * $slice_size}] [expr {($slice + 1) * $slice_size - 1}]]
+    set slices [clusters [dict get $groups $key] $::env(CLOCK_GROUP_LIMIT)]
+    for {set slice 0} {$slice < [llength $slices]} {incr slice} {
+      set slice_members [lindex $slices $slice]
       set suffix ${band}_${tap_index}_$slice
+      if {$kind eq "macros"} {
+        set suffix ${band}_${tap_index}_macros
+      }
       if {$clock eq "clk_smp"} {
         set gate [odb::dbInst_create $block $gate_master clock_free_$suffix]
         set tie [odb::dbInst_create $block $tie_master clock_free_${suffix}_tie]
@@ -238,7 +266,10 @@ foreach entry $taps {
       set sum_x 0
       set sum_y 0
       foreach iterm $slice_members {
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
         incr sum_x $x
         incr sum_y $y
       }
@@ -268,6 +299,78 @@ foreach clock {clk_eq clk_blk} {
   }
 }
 
+# ------------------------------------------------------------------------------
+#  Tap drivers
+# ------------------------------------------------------------------------------
+
+# Where the registers crowd, one tap serves thirty gates or more, and its
+# branches came out half a nanosecond late. The gates of such a tap are split
+# into compact parts, each with a driver of its own beside the tap.
+foreach entry $taps {
+  set tap_net [lindex $entry 4]
+  set tap [[$tap_net getFirstOutput] getInst]
+  set tap_input [[$tap findITerm A] getNet]
+  set loads {}
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $::env(CLOCK_TAP_LOADS)} continue
+  set parts [clusters $loads $::env(CLOCK_TAP_LOADS)]
+  lassign [$tap getLocation] tap_x tap_y
+  for {set part 1} {$part < [llength $parts]} {incr part} {
+    set output [trunk_stage [$tap getName]_$part $tap_x $tap_y $tap_input]
+    foreach iterm [lindex $parts $part] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Leaf buffers
+# ------------------------------------------------------------------------------
+
+# Each gate drives its registers through one level of leaf buffers, each at
+# the middle of a compact cluster. The tree builder puts a root buffer under
+# every gate and two or three levels in all, and the deepest branch then sets
+# the latency of every other.
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
+
+set leaf_count 0
+foreach gate $branch_gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set members {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lappend members $iterm
+  }
+  if {![llength $members]} continue
+  foreach cluster [clusters $members $::env(CLOCK_LEAF_SIZE)] {
+    set name clock_leaf_$leaf_count
+    incr leaf_count
+    set leaf [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [sink_xy $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $leaf setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $gate_net
+    [$leaf findITerm X] connect $leaf_net
+  }
+}
+puts "leaf buffers $leaf_count"
+
 global_connect
 
 # ------------------------------------------------------------------------------
@@ -292,11 +395,11 @@ foreach net $trunk_nets {
 }
 
 # ------------------------------------------------------------------------------
-#  Local trees
+#  hclk tree
 # ------------------------------------------------------------------------------
 
 set hclk_net [[[$block findInst u_clocks.u_hclk_mux.u_cell] findITerm X] getNet]
-clock_tree_synthesis -clk_nets [list {*}$gate_nets [$hclk_net getName]] \
+clock_tree_synthesis -clk_nets [list [$hclk_net getName]] \
   -buf_list $::env(CLOCK_TREE_BUFFERS) -root_buf [lindex $::env(CLOCK_TREE_BUFFERS) end] \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -apply_ndr none -repair_clock_nets
@@ -324,7 +427,7 @@ proc flops_below {net} {
           lappend found {*}[flops_below [$output getNet]]
         }
       }
-    } elseif {[$master isSequential] && ![$master isBlock]} {
+    } elseif {[$master isSequential] || [$master isBlock]} {
       lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
@@ -371,7 +474,14 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     lappend means [list $input $mean]
   }
   if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
+    # The hclk branch counts in scan mode only, so it does not set the target.
+    set functional [lsearch -all -inline -not -glob $means *hclk_mux*]
+    set target [tcl::mathfunc::max {*}[lmap entry $functional {lindex $entry 1}]]
+    foreach entry [lrange [lsort -real -decreasing -index 1 $means] 0 9] {
+      puts [format "slow branch %-50s %6.3f ns" {*}$entry]
+    }
+    set sorted_means [lsort -real [lmap entry $means {lindex $entry 1}]]
+    puts "branch means: [format %.3f [lindex $sorted_means 0]] to [format %.3f [lindex $sorted_means end]] ns, median [format %.3f [lindex $sorted_means [expr {[llength $sorted_means] / 2}]]] ns"
   }
   set inserted 0
   foreach entry $means {

@@ -92,16 +92,25 @@ export HOLD_MARGIN          = 0.15
 export ROUTE_ADJUSTMENT     = 0.45 0.35 0.1 0.1
 export ROUTE_ITERATIONS     = 64
 export ANTENNA_DIODE        = sky130_fd_sc_hd__diode_2
+# repair at global route: rounds, and the share (percent) kept under the limit
+export ANTENNA_ITERATIONS   = 8
+export ANTENNA_MARGIN       = 50
 # Rounds of repair and rerouting on the routed block. Rerouting there left
 # hundreds of markers that it did not mend, so no round runs for now and the
 # stage only reports.
 export ANTENNA_ROUNDS       = 0
 export FILL_CELLS           = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 export FINAL_FILL_CELLS     = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+# clusters of the hclk tree
 export CLOCK_CLUSTER_SIZE   = 20
 export CLOCK_CLUSTER_DIAMETER = 60
+# most registers on one leaf buffer of a branch gate
+# most branch gates on one tap driver
+export CLOCK_TAP_LOADS      = 12
+export CLOCK_LEAF_CELL      = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_LEAF_SIZE      = 20
 # most registers behind one branch gate
-export CLOCK_GROUP_LIMIT    = 300
+export CLOCK_GROUP_LIMIT    = 60
 # delay cells (and their slow-corner delay in ns) that balance the branches
 export CLOCK_DELAY_CELLS    = sky130_fd_sc_hd__clkdlybuf4s50_1 0.8 sky130_fd_sc_hd__clkdlybuf4s25_1 0.45 sky130_fd_sc_hd__clkdlybuf4s15_1 0.3 sky130_fd_sc_hd__clkbuf_2 0.15
 export CLOCK_BALANCE_ROUNDS = 8
