@@ -208,11 +208,11 @@ on met3 and met4 with double width and spacing.
 Every register sits behind a branch gate fed by its tap. A divided clock's
 gate is cloned for each group of its registers and keeps the original's
 enable. The free clk_smp groups get the same gate cell with its enable tied
-high, so that all three clocks see the same insertion delay. Local trees of
-sky130_fd_sc_hd__clkbuf_4 to clkbuf_16 follow the gates, and the hclk
-registers get a local tree behind the multiplexer. Delay cells ahead of the
-branch gates then bring the mean latency of each branch up to that of the
-slowest one. In scan mode the hclk registers are balanced by delay cells on
+high, so that all three clocks see the same insertion delay. Each gate drives one
+level of sky130_fd_sc_hd__clkbuf_16 leaf buffers, and the SRAM clock pins
+have gates of their own. The hclk registers get a local tree behind the
+multiplexer. Delay cells ahead of the branch gates then bring the mean
+latency of each branch up to that of the slowest functional one. In scan mode the hclk registers are balanced by delay cells on
 the multiplexer's clk_smp input, which leaves functional hclk untouched.
 
 5.3 Insertion delay and skew

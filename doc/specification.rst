@@ -768,19 +768,28 @@ apart, runs down into the south band and east to a split at the foot of the
 channel nearest the middle of the strip. The split feeds a root in each band,
 the north one through that channel, and each root divides with equal wire
 into eight taps: a repeater and three levels of halving. Every tap sees ten
-inverters. The trunk routes on met3 and met4 with double width and spacing.
+inverters. Wherever the trunk branches, each branch has a driver of its own
+beside the other, because a shared driver on two long wires was the slowest
+stage of the trunk. The trunk routes on met3 and met4 with double width and
+spacing.
 
 Every flop sits behind one clock gate cell (sky130_fd_sc_hd__sdlclkp_4) fed by
 the tap nearest it in its band. The gates of clk_eq and clk_blk are cloned
-for every group of their flops and keep the enables of the originals; the
+for every group of their flops and keep the enables of the originals. The
 free clk_smp groups get the same cell with its enable tied high, so that the
-three clocks see the same gate delay. A group holds at most 300 flops, and
-larger groups are cut into slices along the strip. The tree builder then
-builds a local tree below each gate and below the hclk mux. Because the local
-trees differ in depth, delay cells ahead of each gate bring the mean latency
-of its flops to that of the slowest group. The hclk mux takes clk_smp straight
-from its tap, and delay cells on that input balance the hclk flops with the
-others in scan mode without changing functional mode.
+three clocks see the same gate delay. A group holds at most 60 flops, and
+larger groups are halved by location until they fit. Each gate drives one
+level of sky130_fd_sc_hd__clkbuf_16 leaf buffers, each serving at most 20
+flops of a compact cluster. The SRAM clock pins have gates of their own, so
+that no gate mixes macros and flops. A tap with more than 12 gates gets
+further drivers beside it, each serving a compact part of its gates. The tree
+builder builds only the hclk tree below the hclk mux.
+
+Delay cells ahead of each gate bring the mean latency of its flops to that of
+the slowest functional branch. The hclk mux takes clk_smp straight from its
+tap, and delay cells on that input balance the hclk flops with the others in
+scan mode without changing functional mode. That branch does not set the
+target, since it is timed in scan mode only.
 
 16.4 Scan chains
 ----------------
