@@ -1,76 +1,140 @@
 # ==============================================================================
-#  eco.tcl  Hold repair on the routed block in scan mode
+#  eco.tcl  Repair of one mode and corner on the routed block
 # ==============================================================================
 
-# Hold is repaired before routing in functional mode only. In scan mode the
-# tester drives rst_smp_n straight to the resets, and those paths and the
-# shift paths are mended here, on extracted wires at the fast corner, with
-# the slew and load limits that routing broke.
-set ::env(FLOW_SDC) constraints/scan.sdc
-set stage_corners [list $::env(HOLD_CORNER)]
+# The caller sets eco_mode, eco_corner and eco_repair (setup or hold). Timing
+# is read on wires extracted from the routed block. Only new and resized
+# cells may move, and only their nets are routed again. A pass that finds
+# nothing to repair saves the block as it came.
+set ::env(FLOW_SDC) constraints/$eco_mode.sdc
+set stage_corners [list $eco_corner]
 source flow/stage.tcl
 
 set_dont_use $::env(DONT_USE)
+set extraction [dict get {ss max ff min tt nom} [string range $eco_corner 0 1]]
+source flow/extraction.tcl
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extraction.calibre
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-set before [sta::worst_slack_cmd min]
-puts "eco: hold slack before [sta::format_time $before 3] ns"
+# ------------------------------------------------------------------------------
+#  Work
+# ------------------------------------------------------------------------------
+
+proc violations {} {
+  set side [expr {$::eco_repair eq "setup" ? "max" : "min"}]
+  set slack [sta::worst_slack_cmd $side]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [list $slack $electrical]
+}
+
+lassign [violations] slack electrical
+set report [open $build/reports/$stage.rpt w]
+puts $report "stage $stage, $eco_mode.sdc at $eco_corner, extracted wires\n"
+puts $report [format "%-8s %-10s %10s %12s" when repair slack_ns electrical]
+puts $report [format "%-8s %-10s %10s %12d" before $eco_repair [sta::format_time $slack 3] $electrical]
+if {$slack >= 0 && ($eco_repair ne "setup" || $electrical == 0)} {
+  puts $report "\nnothing to repair"
+  close $report
+  save_stage
+  exit
+}
 
 # ------------------------------------------------------------------------------
 #  Repair
 # ------------------------------------------------------------------------------
 
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-set_routing_layers -signal [join $::env(SIGNAL_LAYERS) -] -clock [join $::env(CLOCK_LAYERS) -]
-
 # The trunk was routed to its double-spacing rule. Rerouting other nets
 # beside it, the router held the trunk's wires to that rule as well and left
-# over a thousand spacing markers that it could not mend, so the rule is
-# dropped before any further routing.
+# over a thousand spacing markers, so the rule is dropped before any further
+# routing.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
-global_route -start_incremental
 
-# Scan inputs that had no load when the ports were buffered get their buffer
-# here.
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[string match *buf* [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
-    }
-  }
-  if {!$buffered} {
-    set name input_[string map {[ _ ] {}} [$bterm getName]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name $name -net_name ${name}_net
+set placed [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 
-# The clock tree gave test_mode and the phase enables loads along the whole
-# strip. Case analysis hides the test inputs from repair, so it is lifted
-# around repair_design.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_routing_layers -signal [join $::env(SIGNAL_LAYERS) -] -clock [join $::env(CLOCK_LAYERS) -]
+global_route -start_incremental
 
-# conb_1 beside some cells breaks npc.2 once legalized
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {$eco_repair eq "setup"} {
+  # Case analysis hides the test inputs from repair, so it is lifted around
+  # repair_design.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# Decap placed before routing fills most gaps, so the decap near each new or
+# resized cell is taken out to make room.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]} continue
+  lappend changed $inst
+}
+# A buffer put down on a long net can land on a macro, far from any free
+# site, so it is moved out past the macro's nearer edge first.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach cell $changed {
+  lassign [$cell getLocation] x y
+  foreach box $macro_boxes {
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    set halo [expr {round(($::env(MACRO_HALO) + 2) * $dbu)}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $halo - [[$cell getMaster] getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    $cell setLocation $x $y
+  }
+}
+
+set margin [expr {round($::env(ECO_DECAP_CLEARANCE) * $dbu)}]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach cell $changed {
+    lassign [$cell getLocation] x y
+    if {abs([$box xMin] - $x) < $margin && abs([$box yMin] - $y) < $margin} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "eco: [llength $changed] new or resized cells, $removed decap cells taken out"
+
+# The repair adds no tie cells, and the routed ones stand as they are, so no
+# padding is set here.
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # Every net on a new, moved or resized cell is routed again.
 set touched {}
@@ -92,11 +156,16 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-
+detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 global_connect
-check_placement -verbose
 check_supplies 1
-check_antennas -report_file $build/reports/eco_antenna.rpt
+check_antennas -report_file $build/reports/${stage}_antenna.rpt
+
+# The repair is judged on the new wires.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extraction.calibre
+lassign [violations] slack electrical
+puts $report [format "%-8s %-10s %10s %12d" after $eco_repair [sta::format_time $slack 3] $electrical]
+puts $report "\n[llength $changed] new or resized cells, [llength $touched] nets routed again"
+close $report
 
 save_stage

@@ -32,7 +32,7 @@ gpl: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/detail_place.odb
 route: $(FLOW_BUILD)/detail_route.odb
 final: $(FLOW_BUILD)/final.odb
-eco: $(FLOW_BUILD)/eco.odb
+eco: $(FLOW_BUILD)/eco_scan.odb
 gds: $(FLOW_BUILD)/stint_fde.gds
 
 check-floorplan: $(FLOOR_ODB)
@@ -66,7 +66,7 @@ $(FLOW_VIEWS)/%.lib: $(SRAM_HOME)/lib/%_TT_1p8V_25C.lib
 # step then reruns on a change of content or of a setting given on the command
 # line, not of date or of folder.
 flow_settings = $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
-stage_settings = $(sort $(filter $(flow_settings),$(patsubst env(%),%,$(shell grep -oh 'env([A-Z0-9_]*)' flow/$(1).tcl flow/stage.tcl))))
+stage_settings = $(sort $(filter $(flow_settings),$(patsubst env(%),%,$(shell grep -oh 'env([A-Z0-9_]*)' flow/$(1).tcl flow/stage.tcl $(2)))))
 
 define stamp
 	@mkdir -p $(@D)
@@ -109,7 +109,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/stamps/synth.sum
 # third argument names further inputs of the stage.
 define flow_stage
 $(FLOW_BUILD)/stamps/$(1).sum: $(FLOW_BUILD)/$(2).odb FORCE
-	$$(call stamp,$(FLOW_BUILD)/$(2).odb flow/$(1).tcl flow/stage.tcl $(FLOW_SDC) $(flow_views) $(3),$$(foreach name,$$(call stage_settings,$(1)),$$(name)=$$($$(name))))
+	$$(call stamp,$(FLOW_BUILD)/$(2).odb flow/$(1).tcl flow/stage.tcl $(FLOW_SDC) $(flow_views) $(3),$$(foreach name,$$(call stage_settings,$(1),$(3)),$$(name)=$$($$(name))))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1).sum
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -136,8 +136,11 @@ $(eval $(call flow_stage,detail_route,global_route))
 $(eval $(call flow_stage,antenna,detail_route))
 $(eval $(call flow_stage,final,antenna))
 
-# The ECO stage stands outside the chain until its rerouting converges.
-$(eval $(call flow_stage,eco,antenna,constraints/scan.sdc))
+# ECO passes on the routed block, one mode and corner each
+eco_files = flow/eco.tcl flow/extraction.tcl constraints/func.sdc constraints/scan.sdc
+$(eval $(call flow_stage,eco_setup,antenna,$(eco_files)))
+$(eval $(call flow_stage,eco_hold,eco_setup,$(eco_files)))
+$(eval $(call flow_stage,eco_scan,eco_hold,$(eco_files)))
 
 # ------------------------------------------------------------------------------
 #  GDS
@@ -167,7 +170,7 @@ $(FLOW_BUILD)/stint_fde.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
 
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-$(FLOW_BUILD)/handoff/stint_fde_%.lib $(FLOW_BUILD)/handoff/stint_fde_%.spef: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/handoff/stint_fde_%.lib $(FLOW_BUILD)/handoff/stint_fde_%.spef: $(FLOW_BUILD)/final.odb flow/views.tcl flow/extraction.tcl
 	FLOW_INPUT=final FLOW_STAGE=views_$* TIMING_CORNER=$* $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) \
 	    -log $(FLOW_BUILD)/logs/views_$*.log -exit flow/views.tcl
 

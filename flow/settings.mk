@@ -120,3 +120,5 @@ export CLOCK_BALANCE_ROUNDS = 8
 # ------------------------------------------------------------------------------
 
 export ECO_HOLD_MARGIN      = 0.05
+# decap (um) taken out around each new or resized cell
+export ECO_DECAP_CLEARANCE  = 15

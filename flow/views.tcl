@@ -24,6 +24,8 @@ source flow/stage.tcl
 # Each corner is written in a session of its own: with several corners loaded
 # the fast view takes the slow clock-to-output delays.
 set extraction [dict get {ss max ff min tt nom} [string range $corner 0 1]]
+source flow/extraction.tcl
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extraction.calibre
 write_spef $build/handoff/stint_fde_$corner.spef
