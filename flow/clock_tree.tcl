@@ -211,20 +211,23 @@ proc sink_xy {iterm} {
   return [list $x $y]
 }
 
-# halves along the wider side until no part holds more than the limit
-proc clusters {members limit} {
-  if {[llength $members] <= $limit} {
-    return [list $members]
-  }
+# Halves along the wider side until no part holds more than the limit or
+# spans more than the given width and height together (um).
+proc clusters {members limit span} {
   set points [lmap iterm $members {list $iterm {*}[sink_xy $iterm]}]
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= 1
+      || ([llength $members] <= $limit && $span_x + $span_y <= $span * $::dbu)} {
+    return [list $members]
+  }
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 $half-1] $limit] [clusters [lrange $sorted $half end] $limit]]
+  return [concat [clusters [lrange $sorted 0 $half-1] $limit $span] \
+            [clusters [lrange $sorted $half end] $limit $span]]
 }
 
 foreach entry $taps {
@@ -232,12 +235,12 @@ foreach entry $taps {
   foreach {clock kind} {clk_smp flops clk_smp macros clk_eq flops clk_eq macros clk_blk flops clk_blk macros} {
     set key [list $clock $band $tap_index $kind]
     if {![dict exists $groups $key]} continue
-    set slices [clusters [dict get $groups $key] $::env(CLOCK_GROUP_LIMIT)]
+    set slices [clusters [dict get $groups $key] $::env(CLOCK_GROUP_LIMIT) $::env(CLOCK_GROUP_SPAN)]
     for {set slice 0} {$slice < [llength $slices]} {incr slice} {
       set slice_members [lindex $slices $slice]
       set suffix ${band}_${tap_index}_$slice
       if {$kind eq "macros"} {
-        set suffix ${band}_${tap_index}_macros
+        set suffix ${band}_${tap_index}_macros_$slice
       }
       if {$clock eq "clk_smp"} {
         set gate [odb::dbInst_create $block $gate_master clock_free_$suffix]
@@ -317,7 +320,7 @@ foreach entry $taps {
     }
   }
   if {[llength $loads] <= $::env(CLOCK_TAP_LOADS)} continue
-  set parts [clusters $loads $::env(CLOCK_TAP_LOADS)]
+  set parts [clusters $loads $::env(CLOCK_TAP_LOADS) $::env(CLOCK_GROUP_SPAN)]
   lassign [$tap getLocation] tap_x tap_y
   for {set part 1} {$part < [llength $parts]} {incr part} {
     set output [trunk_stage [$tap getName]_$part $tap_x $tap_y $tap_input]
@@ -348,7 +351,7 @@ foreach gate $branch_gates {
     lappend members $iterm
   }
   if {![llength $members]} continue
-  foreach cluster [clusters $members $::env(CLOCK_LEAF_SIZE)] {
+  foreach cluster [clusters $members $::env(CLOCK_LEAF_SIZE) $::env(CLOCK_LEAF_SPAN)] {
     set name clock_leaf_$leaf_count
     incr leaf_count
     set leaf [odb::dbInst_create $block $leaf_master $name]

@@ -16,6 +16,8 @@ source flow/extraction.tcl
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extraction.calibre
+write_spef $build/$stage.spef
+read_spef $build/$stage.spef
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(FLOW_SDC)
@@ -128,6 +130,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized cells, $removed decap cells taken out"
 
+# A resized cell may have grown into its neighbours, so it moves as well.
+foreach cell $changed {
+  if {[$cell getPlacementStatus] eq "LOCKED"} {
+    $cell setPlacementStatus PLACED
+  }
+}
+
 # The repair adds no tie cells, and the routed ones stand as they are, so no
 # padding is set here.
 detailed_placement
@@ -163,6 +172,8 @@ check_antennas -report_file $build/reports/${stage}_antenna.rpt
 
 # The repair is judged on the new wires.
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extraction.calibre
+write_spef $build/$stage.spef
+read_spef $build/$stage.spef
 lassign [violations] slack electrical
 puts $report [format "%-8s %-10s %10s %12d" after $eco_repair [sta::format_time $slack 3] $electrical]
 puts $report "\n[llength $changed] new or resized cells, [llength $touched] nets routed again"

@@ -24,6 +24,30 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
+#  Repair on global-route wires
+# ------------------------------------------------------------------------------
+
+# Routed wires left 2,147 pins over the slew limit and setup 0.52 ns short at
+# ss that placement estimates had not shown (run r09), so repair runs again on
+# the global routes, and the nets it changes are routed again.
+# conb_1 beside some cells breaks npc.2 once legalized
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
 #  Antennas
 # ------------------------------------------------------------------------------
 

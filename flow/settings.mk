@@ -109,6 +109,9 @@ export CLOCK_CLUSTER_DIAMETER = 60
 export CLOCK_TAP_LOADS      = 12
 export CLOCK_LEAF_CELL      = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SIZE      = 20
+# widest cluster (um, width and height together) of a leaf and of a gate
+export CLOCK_LEAF_SPAN      = 120
+export CLOCK_GROUP_SPAN     = 300
 # most registers behind one branch gate
 export CLOCK_GROUP_LIMIT    = 60
 # delay cells (and their slow-corner delay in ns) that balance the branches
