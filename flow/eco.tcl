@@ -11,13 +11,17 @@ set stage_corners [list $eco_corner]
 source flow/stage.tcl
 
 set_dont_use $::env(DONT_USE)
-set extraction [dict get {ss max ff min tt nom} [string range $eco_corner 0 1]]
-source flow/extraction.tcl
-set_cut_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extraction.calibre
-write_spef $build/$stage.spef
-read_spef $build/$stage.spef
+
+# Extraction runs in a session of its own: see flow/extract.tcl.
+proc extract {database} {
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_CORNER) $::eco_corner
+  set ::env(EXTRACT_SPEF) $::build/$::stage.spef
+  exec openroad -no_init -no_splash -exit flow/extract.tcl > $::build/logs/${::stage}_extract.log 2>@1
+  read_spef $::build/$::stage.spef
+}
+extract $build/$::env(FLOW_INPUT).odb
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(FLOW_SDC)
@@ -57,6 +61,19 @@ if {$slack >= 0 && ($eco_repair ne "setup" || $electrical == 0)} {
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
+  }
+}
+
+# the pins of every routed net, to find the nets that the repair rewires
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+set wired [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] [net_pins $net]
   }
 }
 
@@ -145,8 +162,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net on a new, moved or resized cell is routed again.
+# Every net on a new, moved or resized cell is routed again, and so is every
+# net whose pins changed. The resizer can leave a split net's old wire on
+# either part, and the router stops on such a wire (DRT-1010).
 set touched {}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $wired $name] || [dict get $wired $name] ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -169,14 +195,11 @@ detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter $::e
 global_connect
 check_supplies 1
 check_antennas -report_file $build/reports/${stage}_antenna.rpt
+save_stage
 
 # The repair is judged on the new wires.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extraction.calibre
-write_spef $build/$stage.spef
-read_spef $build/$stage.spef
+extract $build/$stage.odb
 lassign [violations] slack electrical
 puts $report [format "%-8s %-10s %10s %12d" after $eco_repair [sta::format_time $slack 3] $electrical]
 puts $report "\n[llength $changed] new or resized cells, [llength $touched] nets routed again"
 close $report
-
-save_stage
