@@ -184,6 +184,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A new neighbour can take the access point of a pin whose net was not
+# touched (DRT-1231), so the nets of the cells that abut a new or moved cell
+# are routed again too.
+set margin [expr {1 * $dbu}]
+set moved_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+    lappend moved_boxes [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach moved $moved_boxes {
+    if {[$box xMax] < [$moved xMin] - $margin || [$box xMin] > [$moved xMax] + $margin
+        || [$box yMax] < [$moved yMin] - $margin || [$box yMin] > [$moved yMax] + $margin} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+    break
+  }
+}
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -191,7 +218,30 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# Where the router still finds a pin without an access point, that pin's net
+# loses its wires and the router starts again.
+for {set attempt 0} {$attempt < 10} {incr attempt} {
+  set command [list detailed_route -output_drc $build/reports/${stage}_drc.rpt \
+                 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+  if {![catch {tee -variable log $command} message]} break
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin_name]} {
+    error $message
+  }
+  set blocked [$block findInst [string map {\\ {}} $name]]
+  if {$blocked eq "NULL"} {
+    error "DRT-1231 on $name, which is no instance"
+  }
+  set net [[$blocked findITerm $pin_name] getNet]
+  puts "eco: wires of [$net getName] removed for $name/$pin_name"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend touched $net
+}
+if {$attempt == 10} {
+  error "detailed routing still stops after ten attempts"
+}
 global_connect
 check_supplies 1
 check_antennas -report_file $build/reports/${stage}_antenna.rpt
