@@ -46,7 +46,10 @@ func.sdc, scan.sdc        the block's constraints for both modes
 
 Each Liberty view and its SPEF are written in an OpenROAD session of their
 own, one corner per session. With several corners loaded in one session the
-fast view would take the slow clock-to-output delays. The netlist with supply
+fast view would take the slow clock-to-output delays. The Liberty views are
+timed without the SDC's port driving cells, so that the top's own drivers are
+not counted twice, and the extraction gives each via the kit's typical cut
+resistance, which the technology LEF leaves out. The netlist with supply
 pins (fill and tap cells left out) is written beside the others as
 build/flow/final_power.v and is not copied into the hand-off folder.
 

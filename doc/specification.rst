@@ -803,3 +803,22 @@ the north band, and cut into seven chains of equal length. A lockup latch
 joins two branches wherever a chain changes branch. The flow writes the
 chains to build/flow/reports/scan_chains.rpt.
 
+16.5 Repair and ECO
+-------------------
+
+Setup and the electrical limits are repaired at ss_100C_1v60 after
+placement, after the clock tree and again on the global routes, with the
+nets that a repair changes routed again. Hold is repaired at ff_n40C_1v95
+with that corner loaded alone, first in functional mode and then in scan
+mode, where the shift paths and the reset bypass are timed. Case analysis on
+test_mode and scan_en is lifted around each electrical repair, since it hides
+their nets from the repair.
+
+After detailed routing three ECO passes run on the routed database: setup
+and the electrical limits in functional mode at ss_100C_1v60, hold in
+functional mode at ff_n40C_1v95 and hold in scan mode at ff_n40C_1v95. Each
+reads wires extracted in a session of its own, repairs, keeps every cell but
+the new and resized ones in place, and routes again only the nets whose pins
+changed or whose cells moved or abut a moved cell. A pass that finds nothing
+to repair leaves the database as it is.
+
