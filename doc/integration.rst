@@ -235,20 +235,21 @@ The block holds insertion from the pin to 3.5 ns for clk_smp and to 4.0 ns
 for the divided clocks, and skew to 0.6 ns within each domain and across each
 crossing. scripts/clock_report.tcl fails where one is missed.
 
-The figures of run r08, on extracted wires, are listed in the table below.
-At the slow corner the build misses both limits (signoff/pending), so the top
-must plan for the slow-corner insertion shown until a later run meets them.
+The figures of run r10, on extracted wires, are listed in the table below.
+At the slow corner the build misses the insertion limits and the clk_blk skew
+limit (signoff/pending), so the top must plan for the slow-corner insertion
+shown until a later run meets them.
 
 =============  ==========================  ==========================
 Corner         Worst insertion, ns         Worst skew in a domain, ns
 =============  ==========================  ==========================
-ss_100C_1v60   5.315 (clk_smp)             0.873 (clk_blk)
-tt_025C_1v80   3.015 (clk_smp)             0.463 (clk_blk)
-ff_n40C_1v95   2.029 (clk_smp)             0.296 (clk_blk)
+ss_100C_1v60   4.428 (clk_blk)             0.642 (clk_blk)
+tt_025C_1v80   2.529 (clk_blk)             0.394 (clk_blk)
+ff_n40C_1v95   1.723 (clk_blk)             0.274 (clk_blk)
 =============  ==========================  ==========================
 
-The hclk registers see 1.61 ns at ss. The skew across a crossing is at most
-0.52 ns at ss.
+The hclk registers see 1.52 ns at ss. The skew across a crossing is at most
+0.37 ns at ss.
 
 6 Resets
 ========

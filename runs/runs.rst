@@ -21,4 +21,7 @@ r05   081e6de   bench, coverage,      -       -        -        -         -     
 r06   081e6de   clock tree            -0.616  -2.25    0.100    -         -      50% util.       r06_clock_tree
 r07   63038ad   routed, signed off    -0.629  -        -0.700   0         0      50% util.       r07_first_route
 r08   f78aa6c   routed, signed off    -0.347  -        -0.858   0         0      898,699 um2     r08_signoff
+r09   f9fa002   routed, signed off    -0.521  -        0.051    0         0      906,227 um2     r09_clock_tree_and_repairs
+r10   e1c9654   routed, signed off,   -0.344  -        0.085    0         0      916,052 um2     r10_signoff
+                ECO passes
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

@@ -19,21 +19,24 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 clk_smp per block | 2,048 | r08, bench workload run, `FIGURE block_cycles` |
-| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r08, `make check-loop` |
-| Bit-exact output against the model | all runs | 12 of 12 bench runs on RTL, synthesized and final netlists | r08, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.1% and 98.2% | r05 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r05 |
-| Setup at ss_100C_1v60, routed | no negative slack | -0.347 ns (32 endpoints) | r08 |
-| Hold, removal in every mode and corner | no negative slack | functional passes; scan-mode removal -0.858 ns | r08 |
-| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 5.315 ns, 5.206 ns (3.015 ns at tt) | r08, clock reports |
-| Skew within a domain, across crossings | 0.6 ns | 0.873 ns within clk_blk at ss, 0.52 ns across; 0.463 ns at tt | r08, clock reports |
-| Static IR drop | 3% per rail | 0.04% at 136 mW (estimate: SRAMs at 6 mW each) | r08 |
-| Outline | 5:1 at 45% starting utilization | 5.000:1, 44.96% | r08, floorplan check |
-| Signal layers | met1 to met4 | met1 to met4 | r08, floorplan check |
-| Scan | eight chains, hclk alone | 7 x 1,491 to 1,497 flops and 195 hclk flops, shift simulated | r08 |
-| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes); LVS clean | r08 |
-| Antennas | none | 60 nets over | r08 |
+| Throughput | 2,048 clk_smp per block | 2,048 | r10, bench workload run, `FIGURE block_cycles` |
+| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r10, `make check-loop` |
+| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r10, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.1% and 98.2% | r10 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r10 |
+| Setup at ss_100C_1v60, routed | no negative slack | -0.344 ns (1 endpoint) | r10 |
+| Hold, removal in every mode and corner | no negative slack | +0.085 ns worst (ff) | r10 |
+| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 4.423 ns, 4.428 ns (2.529 ns at tt) | r10, clock reports |
+| Skew within a domain, across crossings | 0.6 ns | 0.642 ns within clk_blk at ss, 0.372 ns across; 0.394 ns at tt | r10, clock reports |
+| Clock-pin slew at tt | 150 ps | no pin over | r10 |
+| Slew and load limits | none over | 935 pins over slew and 3 over load at ss | r10 |
+| Static IR drop | 3% per rail | 0.05% at 137.6 mW (estimate: SRAMs at 6 mW each) | r10 |
+| Outline | 5:1 at 45% starting utilization | 5.000:1, 44.94% | r10, floorplan check |
+| Signal layers | met1 to met4 | met1 to met4 | r10, floorplan check |
+| Scan | eight chains, hclk alone | 7 x 1,491 to 1,497 flops and 195 hclk flops, shift simulated | r10 |
+| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes); LVS clean | r10 |
+| RTL against final netlist | equal | equal (542 of 32,709 points on random cycles) | r10 |
+| Antennas | none | 59 nets over | r10 |
 | Cells | about 36,000 planned | 89,886 after flat synthesis (corrected, specification 15.3) | r01 |
 | Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
@@ -90,16 +93,16 @@ and SPEF per corner and the SDC of both modes.
 
 Closed: the specification, interface, review and integration documents; the
 reference model and its vectors; the RTL at E = 8, which is ready to freeze;
-the testbench (12 runs, bit-exact against the model, block period 2,048),
-coverage and mutants above their bars; constraints of both modes; the flow
-from synthesis through scan stitching, clock trunk and tree, repair, routing
-and GDS, reproduced by make in a clean clone (run r08); routing with no
-router marker; equivalence, structure, crossings, gate simulation, power and
-IR drop passing in sign-off.
+the testbench (bit-exact against the model, block period 2,048), coverage and
+mutants above their bars; constraints of both modes; the flow from synthesis
+through scan stitching, clock trunk and tree, repair, routing and GDS; hold
+and removal in both modes; clock-pin slew; the rtl comparison; routing with
+no router marker; equivalence, structure, crossings, gate simulation, power,
+IR drop, DRC and LVS passing in sign-off.
 
-Open (signoff/pending gives each figure): slow-corner insertion delay and
-skew; setup at ss; scan-mode removal from rst_smp_n; test_mode slew; 60
-antenna nets; five clock pins over the slew limit at tt; the rtl comparison
-of the estimator's sample ring. The ECO stage (flow/eco.tcl) that repairs the
-scan-mode and slew misses on the routed block is written but stands outside
-the chain, because rerouting on the routed block has not yet converged.
+Open (signoff/pending gives each figure): insertion delay at ss in every
+domain and skew in clk_blk at ss; one setup endpoint at ss; slew and load on
+routed nets; 59 antenna nets. The ECO passes (flow/eco.tcl, `make eco`) route
+clean and take the slew misses from 938 to 339 and setup from -0.344 to
+-0.272 ns, but the final stage's filler placement on their result did not
+finish, so they stand outside the chain (run r10).
