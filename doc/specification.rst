@@ -271,6 +271,13 @@ In the same pass the regenerator latches h[33] .. h[32+E], and the weight
 computer latches N_h = N_f >> 5 together with whether the taps are valid
 (section 10.3). The taps are valid once one estimation has ended since reset.
 
+The tap read takes two clk_smp cycles, because in one cycle it was the only
+setup miss of run r10 (run record r10). The feeder sends the index of input
+point l from its point counter, three cycles before the point enters the
+engine. The estimator registers the decoded lane and ring position for the
+rotation that the tap rings will have in the next cycle, and the feeder
+registers the tap at the end of that cycle.
+
 7 Tail regenerator
 ==================
 
@@ -448,7 +455,7 @@ u_dec     sky130_sram_1kbyte_1rw1r_8x1024_8     slicer writes (clk_eq)         e
 
 A read returns data after the macro's falling clock edge, which is captured on
 the next rising edge. A read and a write of one address in the same cycle
-never occur.
+never occur. Scan shift deselects every macro (section 14).
 
 10.2 Ring
 ---------
@@ -596,6 +603,11 @@ In functional mode test_mode and scan_en are 0. In scan shift mode both are 1:
 the clock gates pass clk_smp through their test enable, the hclk mux selects
 clk_smp, the rst_smp_n synchronizer is bypassed, and clk_smp at 20 MHz is the
 only clock. The scan ports stand in the RTL with scan_out tied low.
+
+While scan_en is 1 the SRAM wrappers hold csb0 and csb1 of every macro high
+and web0 high, so the shift neither writes the memories nor draws their
+access current. With scan_en at 0 the macros take the selects of the design
+unchanged.
 
 15 Figures from the RTL
 =======================

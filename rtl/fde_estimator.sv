@@ -581,13 +581,27 @@ module fde_estimator
   // ==========================================================================
   // Tap read for the channel frame
   // ==========================================================================
-  // The index is decoded to one-hot lane and column, and the column is
-  // turned by the rotation to the ring position that holds it. This keeps
-  // the select shallow, because the read has one clk_smp cycle together
-  // with the feeder.
-  logic [LANES-1:0] lane_hot;
-  logic [SWEEP-1:0] column_hot;
-  logic [SWEEP-1:0] position_hot;
+  // The index arrives a clk_smp cycle ahead of the read. It is decoded to
+  // one-hot lane and column, the column is turned to the ring position that
+  // holds it in the cycle of the read, and both are registered, so the read
+  // itself is a single AND-OR. The rings turn at the clk_blk edge that ends
+  // phase 3, so a select formed in phase 3 takes the next rotation.
+  logic [ROTATION_BITS-1:0] read_rotation;
+  logic [LANES-1:0]         lane_hot;
+  logic [SWEEP-1:0]         column_hot;
+  logic [SWEEP-1:0]         position_hot;
+  logic [LANES-1:0]         lane_select;
+  logic [SWEEP-1:0]         position_select;
+
+  always_comb begin
+    if (phase != 2'd3) begin
+      read_rotation = rotation;
+    end else if (last_column) begin
+      read_rotation = '0;
+    end else begin
+      read_rotation = rotation + 1'b1;
+    end
+  end
 
   always_comb begin
     lane_hot = '0;
@@ -601,15 +615,23 @@ module fde_estimator
     for (int k = 0; k < SWEEP; k++) begin
       position_hot[k] = '0;
       for (int r = 0; r < SWEEP; r++) begin
-        if (rotation == ROTATION_BITS'(r)) begin
+        if (read_rotation == ROTATION_BITS'(r)) begin
           position_hot[k] = column_hot[(k + r) % SWEEP];
         end
       end
     end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    lane_select     <= lane_hot;
+    position_select <= position_hot;
+  end
+
+  always_comb begin
     tap_value = '0;
     for (int i = 0; i < LANES; i++) begin
       for (int k = 0; k < SWEEP; k++) begin
-        if (lane_hot[i] && position_hot[k]) begin
+        if (lane_select[i] && position_select[k]) begin
           tap_value = tap_value | {taps_q[i][k][20:5], taps_i[i][k][20:5]};
         end
       end

@@ -78,8 +78,8 @@ module fde_feeder
   // ---------------------------------------------------------------------------
   // Read stage and lookup index
   // ---------------------------------------------------------------------------
-  // The lookup index addresses the accumulators in a forward frame and the
-  // estimator's taps in a channel frame, one cycle before the engine input.
+  // The lookup index addresses the accumulators in a forward frame, one
+  // cycle before the engine input.
   logic        read_valid;
   logic        read_channel;
   logic [7:0]  read_point;
@@ -87,7 +87,6 @@ module fde_feeder
   logic        lookup_channel;
   logic [7:0]  lookup_point;
   logic [5:0]  lookup_index;
-  logic [5:0]  read_index;
   logic [23:0] ring_sample;
   logic [31:0] tap_sample;
 
@@ -100,9 +99,7 @@ module fde_feeder
       lookup_channel <= 1'b0;
       lookup_point   <= 8'd0;
       lookup_index   <= 6'd0;
-      read_index     <= 6'd0;
     end else begin
-      read_index     <= point[5:0];
       read_valid     <= point_valid;
       read_channel   <= point_channel;
       read_point     <= point;
@@ -119,15 +116,16 @@ module fde_feeder
 
   // The macro's read data is valid only around the edge that ends the cycle
   // after the read, so it is captured there with no logic in front.
-  // The estimator's tap multiplexer gets a cycle of its own: the index goes
-  // out from the read stage and the tap is registered at the lookup stage.
+  // The estimator registers its tap select, so the index goes out from the
+  // point counter, as the ring address does, and the tap reaches the lookup
+  // stage together with the ring sample.
   always_ff @(posedge clk) begin
     ring_sample <= ring_dout1;
     tap_sample  <= estimator_tap_value;
   end
 
   assign acc_index           = lookup_index[4:0];
-  assign estimator_tap_index = read_index;
+  assign estimator_tap_index = point[5:0];
 
   // ---------------------------------------------------------------------------
   // Sample scaling and tail add

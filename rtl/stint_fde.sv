@@ -37,8 +37,8 @@ module stint_fde
   output logic        irq,
 
   input  logic        test_mode,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out
@@ -551,81 +551,87 @@ module stint_fde
   assign ring_addr0 = (phase == 2'd3) ? ring_rd_addr : ring_wr_addr;
 
   fde_sram_512x32 u_ring (
-    .clk0  (clk_smp),
-    .csb0  (ring_csb0),
-    .web0  (ring_web0),
-    .addr0 (ring_addr0),
-    .din0  ({8'd0, ring_wr_data}),
-    .dout0 (ring_dout0),
-    .clk1  (clk_smp),
-    .csb1  (ring_csb1),
-    .addr1 (ring_addr1),
-    .dout1 (ring_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk_smp),
+    .csb0    (ring_csb0),
+    .web0    (ring_web0),
+    .addr0   (ring_addr0),
+    .din0    ({8'd0, ring_wr_data}),
+    .dout0   (ring_dout0),
+    .clk1    (clk_smp),
+    .csb1    (ring_csb1),
+    .addr1   (ring_addr1),
+    .dout1   (ring_dout1)
   );
 
   fde_sram_256x32 u_dly0 (
-    .clk0  (clk_smp),
-    .csb0  (dly0_csb0),
-    .web0  (dly0_web0),
-    .addr0 (dly0_addr0),
-    .din0  (dly0_din0),
-    .dout0 (dly0_dout0),
-    .clk1  (clk_smp),
-    .csb1  (dly0_csb1),
-    .addr1 (dly0_addr1),
-    .dout1 (dly0_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk_smp),
+    .csb0    (dly0_csb0),
+    .web0    (dly0_web0),
+    .addr0   (dly0_addr0),
+    .din0    (dly0_din0),
+    .dout0   (dly0_dout0),
+    .clk1    (clk_smp),
+    .csb1    (dly0_csb1),
+    .addr1   (dly0_addr1),
+    .dout1   (dly0_dout1)
   );
 
   fde_sram_256x32 u_dly1 (
-    .clk0  (clk_smp),
-    .csb0  (dly1_csb0),
-    .web0  (dly1_web0),
-    .addr0 (dly1_addr0),
-    .din0  (dly1_din0),
-    .dout0 (dly1_dout0),
-    .clk1  (clk_smp),
-    .csb1  (dly1_csb1),
-    .addr1 (dly1_addr1),
-    .dout1 (dly1_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk_smp),
+    .csb0    (dly1_csb0),
+    .web0    (dly1_web0),
+    .addr0   (dly1_addr0),
+    .din0    (dly1_din0),
+    .dout0   (dly1_dout0),
+    .clk1    (clk_smp),
+    .csb1    (dly1_csb1),
+    .addr1   (dly1_addr1),
+    .dout1   (dly1_dout1)
   );
 
   fde_sram_256x32 u_freq (
-    .clk0  (clk_smp),
-    .csb0  (freq_csb0),
-    .web0  (1'b0),
-    .addr0 (freq_addr0),
-    .din0  (freq_din0),
-    .dout0 (freq_dout0),
-    .clk1  (clk_smp),
-    .csb1  (freq_csb1),
-    .addr1 (freq_addr1),
-    .dout1 (freq_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk_smp),
+    .csb0    (freq_csb0),
+    .web0    (1'b0),
+    .addr0   (freq_addr0),
+    .din0    (freq_din0),
+    .dout0   (freq_dout0),
+    .clk1    (clk_smp),
+    .csb1    (freq_csb1),
+    .addr1   (freq_addr1),
+    .dout1   (freq_dout1)
   );
 
   fde_sram_256x32 u_wgt (
-    .clk0  (clk_blk),
-    .csb0  (wgt_csb0),
-    .web0  (wgt_web0),
-    .addr0 (wgt_addr0),
-    .din0  (wgt_din0),
-    .dout0 (wgt_dout0),
-    .clk1  (clk_smp),
-    .csb1  (wgt_csb1),
-    .addr1 (wgt_addr1),
-    .dout1 (wgt_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk_blk),
+    .csb0    (wgt_csb0),
+    .web0    (wgt_web0),
+    .addr0   (wgt_addr0),
+    .din0    (wgt_din0),
+    .dout0   (wgt_dout0),
+    .clk1    (clk_smp),
+    .csb1    (wgt_csb1),
+    .addr1   (wgt_addr1),
+    .dout1   (wgt_dout1)
   );
 
   fde_sram_256x32 u_chan (
-    .clk0  (clk_smp),
-    .csb0  (chan_csb0),
-    .web0  (1'b0),
-    .addr0 (chan_addr0),
-    .din0  (chan_din0),
-    .dout0 (chan_dout0),
-    .clk1  (clk_blk),
-    .csb1  (chan_csb1),
-    .addr1 (chan_addr1),
-    .dout1 (chan_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk_smp),
+    .csb0    (chan_csb0),
+    .web0    (1'b0),
+    .addr0   (chan_addr0),
+    .din0    (chan_din0),
+    .dout0   (chan_dout0),
+    .clk1    (clk_blk),
+    .csb1    (chan_csb1),
+    .addr1   (chan_addr1),
+    .dout1   (chan_dout1)
   );
 
   // u_time port 0 takes the engine's writes and the soft-output write-backs,
@@ -640,29 +646,31 @@ module stint_fde
   assign time_addr1 = output_rd_en ? output_rd_addr : slicer_rd_addr;
 
   fde_sram_256x32 u_time (
-    .clk0  (clk_smp),
-    .csb0  (time_csb0),
-    .web0  (1'b0),
-    .addr0 (time_addr0),
-    .din0  (time_din0),
-    .dout0 (time_dout0),
-    .clk1  (clk_smp),
-    .csb1  (time_csb1),
-    .addr1 (time_addr1),
-    .dout1 (time_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk_smp),
+    .csb0    (time_csb0),
+    .web0    (1'b0),
+    .addr0   (time_addr0),
+    .din0    (time_din0),
+    .dout0   (time_dout0),
+    .clk1    (clk_smp),
+    .csb1    (time_csb1),
+    .addr1   (time_addr1),
+    .dout1   (time_dout1)
   );
 
   fde_sram_1024x8 u_dec (
-    .clk0  (clk_eq),
-    .csb0  (dec_csb0),
-    .web0  (dec_web0),
-    .addr0 (dec_addr0),
-    .din0  (dec_din0),
-    .dout0 (dec_dout0),
-    .clk1  (clk_blk),
-    .csb1  (dec_csb1),
-    .addr1 (dec_addr1),
-    .dout1 (dec_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk_eq),
+    .csb0    (dec_csb0),
+    .web0    (dec_web0),
+    .addr0   (dec_addr0),
+    .din0    (dec_din0),
+    .dout0   (dec_dout0),
+    .clk1    (clk_blk),
+    .csb1    (dec_csb1),
+    .addr1   (dec_addr1),
+    .dout1   (dec_dout1)
   );
 
   // ===========================================================================

@@ -350,7 +350,9 @@ module estimator_tb;
         $fdisplay(response, "abort %0d", busy);
       end else if (verb == "taps") begin
         // every tap once, in random order and at random distances, so that
-        // the reads meet every turn of the tap rings
+        // the reads meet every turn of the tap rings; the estimator registers
+        // the select, so a tap is read one clk_smp cycle or more after its
+        // index
         for (int k = 0; k < TAPS; k++) begin
           order[k] = k;
         end

@@ -143,16 +143,17 @@ module input_tb;
   assign ring_din0  = {8'd0, ring_wr_data};
 
   fde_sram_512x32 u_ring (
-    .clk0  (clk),
-    .csb0  (ring_csb0),
-    .web0  (ring_web0),
-    .addr0 (ring_addr0),
-    .din0  (ring_din0),
-    .dout0 (ring_dout0),
-    .clk1  (clk),
-    .csb1  (ring_csb1),
-    .addr1 (ring_addr1),
-    .dout1 (ring_dout1)
+    .scan_en (1'b0),
+    .clk0    (clk),
+    .csb0    (ring_csb0),
+    .web0    (ring_web0),
+    .addr0   (ring_addr0),
+    .din0    (ring_din0),
+    .dout0   (ring_dout0),
+    .clk1    (clk),
+    .csb1    (ring_csb1),
+    .addr1   (ring_addr1),
+    .dout1   (ring_dout1)
   );
 
   // ---------------------------------------------------------------------------

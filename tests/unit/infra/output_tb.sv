@@ -135,16 +135,17 @@ module output_tb;
   assign time_addr1 = time_rd_en ? time_rd_addr : slicer_addr;
 
   fde_sram_256x32 u_time (
-    .clk0  (clk),
-    .csb0  (time_csb0),
-    .web0  (time_web0),
-    .addr0 (time_addr0),
-    .din0  (time_din0),
-    .dout0 (time_dout0),
-    .clk1  (clk),
-    .csb1  (time_csb1),
-    .addr1 (time_addr1),
-    .dout1 (time_rd_data)
+    .scan_en (1'b0),
+    .clk0    (clk),
+    .csb0    (time_csb0),
+    .web0    (time_web0),
+    .addr0   (time_addr0),
+    .din0    (time_din0),
+    .dout0   (time_dout0),
+    .clk1    (clk),
+    .csb1    (time_csb1),
+    .addr1   (time_addr1),
+    .dout1   (time_rd_data)
   );
 
   // ---------------------------------------------------------------------------

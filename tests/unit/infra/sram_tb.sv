@@ -58,6 +58,7 @@ module sram_tb;
   // ---------------------------------------------------------------------------
   // Devices
   // ---------------------------------------------------------------------------
+  logic        scan_en = 1'b0;
   logic        csb0  = 1'b1;
   logic        web0  = 1'b1;
   logic [9:0]  addr0 = 10'd0;
@@ -81,42 +82,45 @@ module sram_tb;
   logic [31:0] raw_dout1;
 
   fde_sram_512x32 u_ring (
-    .clk0  (clk),
-    .csb0  (csb0),
-    .web0  (web0),
-    .addr0 (addr0[8:0]),
-    .din0  (din0),
-    .dout0 (ring_dout0),
-    .clk1  (clk),
-    .csb1  (csb1),
-    .addr1 (addr1[8:0]),
-    .dout1 (ring_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk),
+    .csb0    (csb0),
+    .web0    (web0),
+    .addr0   (addr0[8:0]),
+    .din0    (din0),
+    .dout0   (ring_dout0),
+    .clk1    (clk),
+    .csb1    (csb1),
+    .addr1   (addr1[8:0]),
+    .dout1   (ring_dout1)
   );
 
   fde_sram_256x32 u_time (
-    .clk0  (clk),
-    .csb0  (csb0),
-    .web0  (web0),
-    .addr0 (addr0[7:0]),
-    .din0  (din0),
-    .dout0 (time_dout0),
-    .clk1  (clk),
-    .csb1  (csb1),
-    .addr1 (addr1[7:0]),
-    .dout1 (time_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk),
+    .csb0    (csb0),
+    .web0    (web0),
+    .addr0   (addr0[7:0]),
+    .din0    (din0),
+    .dout0   (time_dout0),
+    .clk1    (clk),
+    .csb1    (csb1),
+    .addr1   (addr1[7:0]),
+    .dout1   (time_dout1)
   );
 
   fde_sram_1024x8 u_dec (
-    .clk0  (clk),
-    .csb0  (csb0),
-    .web0  (web0),
-    .addr0 (addr0),
-    .din0  (din0[7:0]),
-    .dout0 (dec_dout0),
-    .clk1  (clk),
-    .csb1  (csb1),
-    .addr1 (addr1),
-    .dout1 (dec_dout1)
+    .scan_en (scan_en),
+    .clk0    (clk),
+    .csb0    (csb0),
+    .web0    (web0),
+    .addr0   (addr0),
+    .din0    (din0[7:0]),
+    .dout0   (dec_dout0),
+    .clk1    (clk),
+    .csb1    (csb1),
+    .addr1   (addr1),
+    .dout1   (dec_dout1)
   );
 
   // port 0 on the quarter-rate clock, with byte masks
@@ -208,6 +212,37 @@ module sram_tb;
     end
   endtask
 
+  // Random values on every pin with scan_en high, as in a scan shift. No
+  // macro port may be selected or written, which the full read-back after
+  // the shift checks against the reference contents.
+  task automatic scan_shift(input int cycles);
+    scan_en = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      csb0  = 1'($urandom);
+      web0  = 1'($urandom);
+      addr0 = 10'($urandom);
+      din0  = $urandom;
+      csb1  = 1'($urandom);
+      addr1 = 10'($urandom);
+      #0.1;
+      if (!(u_ring.u_macro.csb0 && u_ring.u_macro.web0 && u_ring.u_macro.csb1)) begin
+        fail("u_ring selected during scan shift");
+      end
+      if (!(u_time.u_macro.csb0 && u_time.u_macro.web0 && u_time.u_macro.csb1)) begin
+        fail("u_time selected during scan shift");
+      end
+      if (!(u_dec.u_macro.csb0 && u_dec.u_macro.web0 && u_dec.u_macro.csb1)) begin
+        fail("u_dec selected during scan shift");
+      end
+      next_cycle();
+    end
+    csb0    = 1'b1;
+    web0    = 1'b1;
+    csb1    = 1'b1;
+    scan_en = 1'b0;
+    next_cycle();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
@@ -216,6 +251,12 @@ module sram_tb;
     write_all();
     for (int i = 0; i < 300; i++) begin
       read_check(1'($urandom), $urandom % 1024);
+    end
+
+    // scan shift, then every address read back on alternate ports
+    scan_shift(400);
+    for (int address = 0; address < 1024; address++) begin
+      read_check(1'(address % 2), address);
     end
 
     // byte masks, with port 0 on the quarter-rate clock
