@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at the starting utilization, snapped to rows and sites
+# The outline is fixed at the size that the first flat synthesis gave at the
+# starting utilization, so that a new netlist does not move the die. The
+# utilization that it starts at is reported against the target.
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite unithd] ne "NULL"} {
     set site [$lib findSite unithd]
@@ -31,13 +33,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $::env(CORE_ASPECT) / $site_width)}]
+set core_width [expr {$site_width * round($::env(CORE_WIDTH) / $site_width)}]
+set core_height [expr {$row_height * round($::env(CORE_HEIGHT) / $row_height)}]
 set margin_x [expr {$site_width * round($::env(CORE_MARGIN) / $site_width)}]
 set margin_y [expr {$row_height * round($::env(CORE_MARGIN) / $row_height)}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-        $cell_area $macro_area $core_width $core_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%% (target %s%%)" \
+        $cell_area $macro_area $core_width $core_height $utilization $::env(CORE_UTILIZATION)]
 
 initialize_floorplan -site unithd \
   -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \

@@ -6,7 +6,11 @@
 #  Floorplan
 # ------------------------------------------------------------------------------
 
-# starting utilization (percent) and width to height of the core
+# Core outline (um), fixed at the first flat synthesis's 45% starting
+# utilization on a 5:1 strip (die 5,065.98 by 1,030.88 um). The target
+# utilization stays for the floorplan check.
+export CORE_WIDTH           = 5045.74
+export CORE_HEIGHT          = 1009.12
 export CORE_UTILIZATION     = 45
 export CORE_ASPECT          = 5
 export CORE_MARGIN          = 10
