@@ -4,6 +4,7 @@
 
 source flow/stage.tcl
 source flow/tree_rc.tcl
+source flow/clock_branches.tcl
 
 set_dont_use $::env(DONT_USE)
 
@@ -28,20 +29,6 @@ set width [expr {[$core dx]}]
 set band_y(south) [expr {([$core yMin] + $row_low) / 2}]
 set band_y(north) [expr {($row_high + [$core yMax]) / 2}]
 
-# the channel between macros nearest the middle of the strip
-set crossing_x 0
-set previous_end ""
-foreach macro [lsort -integer -index 0 $macros] {
-  lassign $macro x0 x1
-  if {$previous_end ne ""} {
-    set centre [expr {($previous_end + $x0) / 2}]
-    if {abs($centre - $core_middle) < abs($crossing_x - $core_middle)} {
-      set crossing_x $centre
-    }
-  }
-  set previous_end $x1
-}
-
 # ------------------------------------------------------------------------------
 #  Trunk
 # ------------------------------------------------------------------------------
@@ -50,14 +37,29 @@ set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set spacing [expr {round($::env(CLOCK_TRUNK_SPACING) * $dbu)}]
 set trunk_nets {}
 
-proc trunk_stage {name x y input} {
-  set inst [odb::dbInst_create $::block $::trunk_master $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
+# A long stage is several inverters side by side on one input and one output
+# net. The trunk's delay is set by the drivers, not by the wire, so parallel
+# cells cut the delay of each millimetre where a wider wire would only add
+# capacitance.
+proc trunk_stage {name x y input {count 1} {master ""}} {
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
   set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
+  for {set index 0} {$index < $count} {incr index} {
+    set inst_name [expr {$index ? "${name}_parallel_$index" : $name}]
+    set inst [odb::dbInst_create $::block $master $inst_name]
+    set offset [expr {$index * [$master getWidth]}]
+    $inst setLocation [expr {int($x) + $offset}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+  }
   lappend ::trunk_nets $output
   return $output
 }
@@ -75,51 +77,54 @@ foreach iterm $sinks {
 set pin_x [[[$block findBTerm clk_smp] getBBox] xMax]
 set pin_y [[[$block findBTerm clk_smp] getBBox] yCenter]
 set root_x [expr {$pin_x + 30 * $dbu}]
-set net [trunk_stage clock_root $root_x $pin_y $port_net]
 
-# The trunk runs down to the south band and east to the split at the foot of
-# the crossing channel. The split feeds a root in each band, the north one
-# through the channel, and each root divides with equal wire into eight taps:
-# a repeater, then three levels of halving. Every tap then sees the same ten
-# inverters, so the number of repeaters before the split is odd. Where the
-# trunk branches, each branch gets a driver of its own beside the other,
-# which halves the load of the slowest stages.
-set centre_x $crossing_x
-set split_y [expr {$band_y(north) - $spacing}]
-set path [distance $root_x $pin_y $centre_x $split_y]
-set repeaters [expr {int(ceil(double($path) / $spacing)) - 1}]
-if {$repeaters % 2 == 0} {
-  incr repeaters
-}
-set drop [expr {abs($pin_y - $split_y)}]
-for {set index 1} {$index <= $repeaters} {incr index} {
-  set along [expr {double($path) * $index / ($repeaters + 1)}]
-  if {$along <= $drop} {
-    set x $root_x
-    set y [expr {$pin_y - $along}]
-  } else {
-    set x [expr {$root_x + ($along - $drop)}]
-    set y $split_y
-  }
-  set net [trunk_stage clock_trunk_$index $x $y $net]
-}
-
+# The root feeds one trunk per band. Each runs from the west column to its
+# band and east along it to the middle of the strip, so that no clock wire
+# crosses the macro row, and divides there with equal wire into eight taps:
+# a stage to each side, then two levels of halving. Where the trunk branches,
+# each branch gets a driver of its own beside the other. Every tap sees the
+# same number of inverters, which must be even. The root is a buffer, whose
+# small input keeps the load on the block pin low, and so are the taps, whose
+# small inputs keep the load of a crowded tap's extra drivers low.
+set parallel $::env(CLOCK_TRUNK_PARALLEL)
+set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)]
+set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)]
+set end_inverters [expr {3 + [string match *inv* [$root_master getName]] + [string match *inv* [$tap_master getName]]}]
+set root [trunk_stage clock_root $root_x $pin_y $port_net 1 $root_master]
 set taps {}
 foreach band {south north} {
   set y $band_y($band)
-  set split [trunk_stage clock_split_$band $centre_x $split_y $net]
+  set net $root
+  set path [distance $root_x $pin_y $core_middle $y]
+  set repeaters [expr {int(ceil(double($path) / $spacing)) - 1}]
+  if {($repeaters + $end_inverters) % 2} {
+    incr repeaters
+  }
+  set drop [expr {abs($pin_y - $y)}]
+  set direction [expr {$y > $pin_y ? 1 : -1}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set along [expr {double($path) * $index / ($repeaters + 1)}]
+    if {$along <= $drop} {
+      set x $root_x
+      set stage_y [expr {$pin_y + $direction * $along}]
+    } else {
+      set x [expr {$root_x + ($along - $drop)}]
+      set stage_y $y
+    }
+    set net [trunk_stage clock_${band}_trunk_$index $x $stage_y $net $parallel]
+  }
+
   foreach side {west east} sign {-1 1} {
-    set root_side [trunk_stage clock_${band}_root_$side $centre_x $y $split]
-    set repeater [trunk_stage clock_${band}_${side} [expr {$centre_x + $sign * $width / 8}] $y $root_side]
-    set level1_x [expr {$centre_x + $sign * $width / 4}]
+    set level1_x [expr {$core_middle + $sign * $width / 4}]
+    set root_side [trunk_stage clock_${band}_root_$side $core_middle $y $net $parallel]
     foreach sign2 {-1 1} index2 {0 1} {
-      set level1 [trunk_stage clock_${band}_${side}_1_$index2 $level1_x $y $repeater]
+      set level1 [trunk_stage clock_${band}_${side}_1_$index2 $level1_x $y $root_side]
       set level2_x [expr {$level1_x + $sign2 * $width / 8}]
       foreach sign3 {-1 1} index3 {0 1} {
         set level2 [trunk_stage clock_${band}_${side}_2_${index2}_$index3 $level2_x $y $level1]
         set tap_x [expr {$level2_x + $sign3 * $width / 16}]
         set tap_index [llength [lsearch -all -index 0 $taps $band]]
-        set tap [trunk_stage clock_tap_${band}_$tap_index $tap_x $y $level2]
+        set tap [trunk_stage clock_tap_${band}_$tap_index $tap_x $y $level2 1 $tap_master]
         lappend taps [list $band $tap_index $tap_x $y $tap]
       }
     }
@@ -158,8 +163,10 @@ proc sink_kind {iterm} {
 
 set gates(clk_eq)  [$block findInst u_clocks.u_gate_eq.u_cell]
 set gates(clk_blk) [$block findInst u_clocks.u_gate_blk.u_cell]
-# The hclk mux takes clk_smp straight from its tap, ahead of the delay cells
-# that balance it in scan mode.
+# The hclk mux takes clk_smp from the input of its tap, ahead of the delay
+# cells that balance it in scan mode. Behind the mux the hclk tree is deeper
+# than a branch's gate and leaf, and its registers came out last in scan mode
+# when the mux hung on the tap's output.
 set hclk_mux [$block findInst u_clocks.u_hclk_mux.u_cell]
 set groups [dict create]
 foreach iterm $sinks {
@@ -168,7 +175,8 @@ foreach iterm $sinks {
     lassign [nearest_tap $iterm] band tap_index
     foreach entry $taps {
       if {[lindex $entry 0] eq $band && [lindex $entry 1] == $tap_index} {
-        $iterm connect [lindex $entry 4]
+        set tap [[[lindex $entry 4] getFirstOutput] getInst]
+        $iterm connect [[$tap findITerm A] getNet]
       }
     }
     continue
@@ -323,7 +331,7 @@ foreach entry $taps {
   set parts [clusters $loads $::env(CLOCK_TAP_LOADS) $::env(CLOCK_GROUP_SPAN)]
   lassign [$tap getLocation] tap_x tap_y
   for {set part 1} {$part < [llength $parts]} {incr part} {
-    set output [trunk_stage [$tap getName]_$part $tap_x $tap_y $tap_input]
+    set output [trunk_stage [$tap getName]_$part $tap_x $tap_y $tap_input 1 $tap_master]
     foreach iterm [lindex $parts $part] {
       $iterm disconnect
       $iterm connect $output
@@ -377,6 +385,46 @@ puts "leaf buffers $leaf_count"
 global_connect
 
 # ------------------------------------------------------------------------------
+#  Trunk drive
+# ------------------------------------------------------------------------------
+
+# Each stage gets inverters side by side until its output slew at the slow
+# corner is within the target, so that no stage's load sets the delay.
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set widened 0
+  foreach net $trunk_nets {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] >= $::env(CLOCK_TRUNK_LIMIT)} continue
+    set first [lindex $drivers 0]
+    set pin [get_pins -of_objects [get_cells [$first getName]] -filter "direction == output"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::env(CLOCK_TRUNK_SLEW)} continue
+    set name [$first getName]
+    set master [$first getMaster]
+    set inst [odb::dbInst_create $block $master ${name}_parallel_[llength $drivers]]
+    lassign [$first getLocation] x y
+    $inst setLocation [expr {$x + [llength $drivers] * [$master getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [[$first findITerm A] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    incr widened
+  }
+  puts "trunk drive round $round: $widened stages widened"
+  if {!$widened} break
+}
+global_connect
+# ------------------------------------------------------------------------------
 #  Legal trunk
 # ------------------------------------------------------------------------------
 
@@ -418,39 +466,6 @@ clock_tree_synthesis -clk_nets [list [$hclk_net getName]] \
 # in the same way, which leaves functional mode untouched.
 set_propagated_clock [all_clocks]
 
-proc flops_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match *clkbuf* [$master getName]] || [string match *clkinv* [$master getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[flops_below [$output getNet]]
-        }
-      }
-    } elseif {[$master isSequential] || [$master isBlock]} {
-      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $found
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  set count 0
-  foreach name $pins {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  return [expr {$count ? $total / $count : 0.0}]
-}
-
 set branches {}
 foreach gate $branch_gates {
   set flops [flops_below [[$gate findITerm GCLK] getNet]]
@@ -460,48 +475,15 @@ foreach gate $branch_gates {
 }
 lappend branches [list [$hclk_mux getName]/A1 [flops_below [[$hclk_mux findITerm X] getNet]]]
 
-set delay_cells $::env(CLOCK_DELAY_CELLS)
 set added 0
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
-  set means {}
-  foreach branch $branches {
-    lassign $branch input flops
-    set mean [mean_arrival $flops]
-    if {[string match *hclk_mux* $input]} {
-      # In scan mode the hclk flops see the test input's arrival in place of
-      # the hclk input's, through the same mux and tree.
-      set hclk_input [get_pins [$hclk_mux getName]/A0]
-      set mean [expr {$mean - [get_property $hclk_input arrival_max_rise] + [get_property [get_pins $input] arrival_max_rise]}]
-    }
-    lappend means [list $input $mean]
-  }
+  set means [branch_means $branches $hclk_mux]
   if {$round == 0} {
-    # The hclk branch counts in scan mode only, so it does not set the target.
-    set functional [lsearch -all -inline -not -glob $means *hclk_mux*]
-    set target [tcl::mathfunc::max {*}[lmap entry $functional {lindex $entry 1}]]
-    foreach entry [lrange [lsort -real -decreasing -index 1 $means] 0 9] {
-      puts [format "slow branch %-50s %6.3f ns" {*}$entry]
-    }
-    set sorted_means [lsort -real [lmap entry $means {lindex $entry 1}]]
-    puts "branch means: [format %.3f [lindex $sorted_means 0]] to [format %.3f [lindex $sorted_means end]] ns, median [format %.3f [lindex $sorted_means [expr {[llength $sorted_means] / 2}]]] ns"
+    set target [balance_target $means]
+    report_branches $means
   }
-  set inserted 0
-  foreach entry $means {
-    lassign $entry input mean
-    set deficit [expr {$target - $mean}]
-    # A cell's delay in place runs above its nominal one, so each is taken
-    # only where the deficit exceeds it by a sixth.
-    foreach {cell delay} $delay_cells {
-      if {$deficit >= 1.15 * $delay} break
-    }
-    if {$deficit < 1.15 * $delay} continue
-    set name clock_delay_$added
-    set pin [get_pins $input]
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
-    incr added
-    incr inserted
-  }
+  set inserted [balance_round $means $target clock_delay]
   set spread [expr {$target - [tcl::mathfunc::min {*}[lmap entry $means {lindex $entry 1}]]}]
   puts "balance round $round: target [format %.3f $target] ns, widest deficit [format %.3f $spread] ns, $inserted delay cells"
   if {!$inserted} break

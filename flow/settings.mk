@@ -79,9 +79,16 @@ export SCAN_LOCKUP_CELL     = sky130_fd_sc_hd__dlxtn_1
 #  Clock tree
 # ------------------------------------------------------------------------------
 
+export CLOCK_ROOT_CELL      = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TAP_CELL       = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_CELL     = sky130_fd_sc_hd__clkinv_16
-# longest trunk wire (um) between two stages
-export CLOCK_TRUNK_SPACING  = 700
+# longest trunk wire (um) between two stages, and cells side by side in each
+# stage of a band trunk
+export CLOCK_TRUNK_SPACING  = 1500
+export CLOCK_TRUNK_PARALLEL = 2
+# output slew (ns) at ss that widens a trunk stage, and its most cells
+export CLOCK_TRUNK_SLEW     = 0.22
+export CLOCK_TRUNK_LIMIT    = 4
 export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_TIE_CELL       = sky130_fd_sc_hd__conb_1
 export CLOCK_TREE_BUFFERS   = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -115,12 +122,15 @@ export CLOCK_LEAF_CELL      = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SIZE      = 20
 # widest cluster (um, width and height together) of a leaf and of a gate
 export CLOCK_LEAF_SPAN      = 120
-export CLOCK_GROUP_SPAN     = 300
+export CLOCK_GROUP_SPAN     = 200
 # most registers behind one branch gate
-export CLOCK_GROUP_LIMIT    = 60
-# delay cells (and their slow-corner delay in ns) that balance the branches
-export CLOCK_DELAY_CELLS    = sky130_fd_sc_hd__clkdlybuf4s50_1 0.8 sky130_fd_sc_hd__clkdlybuf4s25_1 0.45 sky130_fd_sc_hd__clkdlybuf4s15_1 0.3 sky130_fd_sc_hd__clkbuf_2 0.15
-export CLOCK_BALANCE_ROUNDS = 8
+export CLOCK_GROUP_LIMIT    = 36
+# Cells (and their slow-corner delay in ns) that balance the branches, one a
+# round. Clock buffers are inverter pairs, whose delay tracks the trunk's
+# across corners, where delay cells slow 2.6 to 3.0 times from ff to ss
+# against about 2.1.
+export CLOCK_DELAY_CELLS    = sky130_fd_sc_hd__clkbuf_1 0.2 sky130_fd_sc_hd__clkbuf_2 0.15
+export CLOCK_BALANCE_ROUNDS = 10
 
 # ------------------------------------------------------------------------------
 #  ECO

@@ -9,6 +9,8 @@
 #   CLOCK_SPEF    extracted parasitics of that corner, or empty for placement
 #                 estimates
 #   CLOCK_REPORT  the report to write
+#   CLOCK_VIEWS   the folder of the SRAM Liberty copies (build/flow/views if
+#                 unset)
 # The script stops with an error where a limit is missed or nothing is found.
 
 set mode   $::env(CLOCK_MODE)
@@ -30,7 +32,11 @@ set crossing_pairs {{clk_smp clk_eq} {clk_smp clk_blk} {clk_eq clk_blk}}
 
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 read_liberty $cell_lib/sky130_fd_sc_hd__$corner.lib
-foreach view [glob build/flow/views/*.lib] {
+set views build/flow/views
+if {[info exists ::env(CLOCK_VIEWS)]} {
+  set views $::env(CLOCK_VIEWS)
+}
+foreach view [glob $views/*.lib] {
   read_liberty $view
 }
 read_db $::env(CLOCK_DB)
@@ -103,6 +109,80 @@ dict for {clock pins} $latencies {
   if {$skew * 1e9 > $skew_limit} {
     lappend failures "$clock skew [format %.3f [expr {$skew * 1e9}]] ns over $skew_limit ns"
   }
+}
+
+# ------------------------------------------------------------------------------
+#  Trunk and local parts
+# ------------------------------------------------------------------------------
+
+# The trunk part of a register's latency is the late arrival at the clock
+# input of its branch gate, and the local part the rest. Registers behind no
+# branch gate (the hclk tree) are left out of this table.
+proc branch_gate {inst} {
+  for {set level 0} {$level < 6} {incr level} {
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set clock_pin $iterm
+      }
+    }
+    if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+      return "[$inst getName]/CLK"
+    }
+  }
+  return ""
+}
+
+puts $report ""
+puts $report [format "%-10s %7s %9s %9s %9s %9s %9s %9s" clock gated trunk_min trunk_max local_min local_max \
+  "late:trunk" "late:local"]
+set block [ord::get_db_block]
+set gate_arrival [dict create]
+dict for {clock pins} $latencies {
+  set trunk {}
+  set local {}
+  set latest -1
+  dict for {pin times} $pins {
+    set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+    if {$inst eq "NULL"} continue
+    set gate [branch_gate $inst]
+    if {$gate eq ""} continue
+    if {![dict exists $gate_arrival $clock $gate]} {
+      set arrival ""
+      set vertex [lindex [[get_pins $gate] vertices] 0]
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {\(clock prop} [$path tag]]} {
+          set arrival [expr {[$path arrival] - [[sta::find_clock clk_smp] time rise]}]
+        }
+      }
+      $paths finish
+      dict set gate_arrival $clock $gate $arrival
+    }
+    set arrival [dict get $gate_arrival $clock $gate]
+    if {$arrival eq ""} continue
+    set late [dict get $times max]
+    lappend trunk $arrival
+    lappend local [expr {$late - $arrival}]
+    if {$late > $latest} {
+      set latest $late
+      set latest_split [list $arrival [expr {$late - $arrival}]]
+    }
+  }
+  if {![llength $trunk]} continue
+  puts $report [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $clock [llength $trunk] \
+    [expr {[tcl::mathfunc::min {*}$trunk] * 1e9}] [expr {[tcl::mathfunc::max {*}$trunk] * 1e9}] \
+    [expr {[tcl::mathfunc::min {*}$local] * 1e9}] [expr {[tcl::mathfunc::max {*}$local] * 1e9}] \
+    [expr {[lindex $latest_split 0] * 1e9}] [expr {[lindex $latest_split 1] * 1e9}]]
 }
 
 # Across a crossing the skew is the widest spread of late latencies over the

@@ -109,6 +109,11 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches join scan chains across clock branches, open while the launching branch's clock is low"
 
 [[allow]]
+what   = "drivers"
+names  = ["clock_*"]
+reason = "clock trunk stages are inverters or buffers side by side, with one input net and one output net, so they switch together and never drive against each other"
+
+[[allow]]
 what   = "unread_input"
 names  = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]"]
 reason = "the register block answers every AHB-Lite transfer alike in one cycle, so burst, protection and lock carry nothing for it, and HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE"
