@@ -130,11 +130,20 @@ set_input_delay  {*}$fabric_clock -max 11.0 [get_ports hresetn]
 
 # test_mode and scan_en are held by case analysis above. The scan ports only
 # shift in scan mode, but carry the shift budget here too so that no scan path
-# is left unconstrained.
-set_input_delay  {*}$sample_clock -min 0.0  [get_ports {scan_in[*]}]
-set_input_delay  {*}$sample_clock -max 2.5  [get_ports {scan_in[*]}]
-set_output_delay {*}$sample_clock -min 0.0  [get_ports {scan_out[*]}]
-set_output_delay {*}$sample_clock -max 2.5  [get_ports {scan_out[*]}]
+# is left unconstrained. Chains 0 to 6 hold sample-clock registers and chain 7
+# the hclk registers, so each port is timed on its chain's clock.
+set sample_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set sample_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$sample_clock -min 0.0  $sample_scan_in
+set_input_delay  {*}$sample_clock -max 2.5  $sample_scan_in
+set_output_delay {*}$sample_clock -min 0.0  $sample_scan_out
+set_output_delay {*}$sample_clock -max 2.5  $sample_scan_out
+
+# hclk chain, see above
+set_input_delay  {*}$fabric_clock -min 0.0  [get_ports {scan_in[7]}]
+set_input_delay  {*}$fabric_clock -max 2.5  [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_clock -min 0.0  [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_clock -max 2.5  [get_ports {scan_out[7]}]
 
 # ------------------------------------------------------------------------------
 #  Crossings between hclk and the sample clocks

@@ -151,10 +151,3 @@ scheme = "static"
 from   = ["test_mode", "scan_en"]
 reason = "held by case analysis in each mode"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_registers.*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan_out[7] ends the chain of hclk registers; the port carries data only in scan shift, where hclk_int is clk_smp, and is not read in functional mode"
-
