@@ -78,12 +78,13 @@ foreach net [$block getNets] {
 }
 
 set placed [dict create]
-set locked {}
+set locked [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  set name [$inst getName]
+  dict set placed $name [list [$inst getLocation] [[$inst getMaster] getName]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set locked $name 1
   }
 }
 
@@ -157,8 +158,14 @@ foreach cell $changed {
 # The repair adds no tie cells, and the routed ones stand as they are, so no
 # padding is set here.
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# The locked cells are found again by name. A handle to a decap cell taken
+# out above points at a free slot of the instance table, and writing through
+# it corrupts the free list, so a later stage reuses the slots of live cells.
+foreach inst [$block getInsts] {
+  if {[dict exists $locked [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 

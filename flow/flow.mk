@@ -134,15 +134,14 @@ $(eval $(call flow_stage,scan_hold,hold_repair,flow/tree_rc.tcl constraints/scan
 $(eval $(call flow_stage,global_route,scan_hold,flow/tree_rc.tcl))
 $(eval $(call flow_stage,detail_route,global_route))
 $(eval $(call flow_stage,antenna,detail_route))
-$(eval $(call flow_stage,final,antenna))
 
-# ECO passes on the routed block, one mode and corner each. They route clean,
-# but filler placement on their result did not end in 15 minutes (against one
-# on the unrepaired block), so the final stage reads the antenna stage.
+# ECO passes on the routed block, one mode and corner each, ahead of the
+# final stage
 eco_files = flow/eco.tcl flow/extract.tcl flow/extraction.tcl constraints/func.sdc constraints/scan.sdc
 $(eval $(call flow_stage,eco_setup,antenna,$(eco_files)))
 $(eval $(call flow_stage,eco_hold,eco_setup,$(eco_files)))
 $(eval $(call flow_stage,eco_scan,eco_hold,$(eco_files)))
+$(eval $(call flow_stage,final,eco_scan))
 
 # ------------------------------------------------------------------------------
 #  GDS
