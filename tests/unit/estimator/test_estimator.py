@@ -300,13 +300,13 @@ def run_span(span, count, seed):
     return not failures and estimations > 0
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--estimations", type=int, default=100)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--span", type=int, action="append",
                         help="excess span to build for (default: the package value)")
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
 
     spans = arguments.span or [package_excess_span(ROOT / "rtl" / "fde_pkg.sv")]
     results = [run_span(span, arguments.estimations, arguments.seed) for span in spans]
@@ -315,6 +315,10 @@ def main():
         return 0
     print("FAIL")
     return 1
+
+
+def test_estimator():
+    assert main([]) == 0
 
 
 if __name__ == "__main__":

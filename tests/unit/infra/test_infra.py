@@ -194,10 +194,10 @@ def verdict(status, text):
     return "PASS"
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", help="run the benches named here, comma separated")
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
 
     BUILD.mkdir(parents=True, exist_ok=True)
     require_tools()
@@ -232,6 +232,10 @@ def main():
 
     print("PASS" if failures == 0 else f"FAIL: {failures} failures")
     return 1 if failures else 0
+
+
+def test_infra():
+    assert main([]) == 0
 
 
 if __name__ == "__main__":

@@ -200,12 +200,12 @@ def check(frames, outputs, delay):
     return matched, failed, extra
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frames", type=int, default=300)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--depth", type=int, help="TRANSFORM_DEPTH to build with instead of the package value")
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
 
     BUILD.mkdir(parents=True, exist_ok=True)
     rng = random.Random(arguments.seed)
@@ -231,6 +231,10 @@ def main():
         return 1
     print("PASS")
     return 0
+
+
+def test_transform():
+    assert main([]) == 0
 
 
 if __name__ == "__main__":

@@ -71,6 +71,7 @@ module transform_tb;
   );
 
   fde_sram_256x32 u_dly0 (
+    .scan_en (1'b0),
     .clk0  (clk),
     .csb0  (dly0_csb0),
     .web0  (dly0_web0),
@@ -84,6 +85,7 @@ module transform_tb;
   );
 
   fde_sram_256x32 u_dly1 (
+    .scan_en (1'b0),
     .clk0  (clk),
     .csb0  (dly1_csb0),
     .web0  (dly1_web0),

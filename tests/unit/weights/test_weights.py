@@ -158,11 +158,11 @@ def check(events, groups, depth):
     return failures, zero_bins
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frames", type=int, default=40)
     parser.add_argument("--seed", type=int, default=1)
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
 
     BUILD.mkdir(parents=True, exist_ok=True)
     rng = random.Random(arguments.seed)
@@ -186,6 +186,10 @@ def main():
         return 1
     print("PASS")
     return 0
+
+
+def test_weights():
+    assert main([]) == 0
 
 
 if __name__ == "__main__":
