@@ -141,3 +141,70 @@ the project's terms, with the check that shows it and its status.
        on a newly synchronized request.
      - Bench reset runs in each cycle of a transfer; unit test of the
        handshakes with each reset alone.
+
+4 Clock plan revision
+=====================
+
+The first routed builds missed the insertion delay at ss by about 0.9 ns,
+most of it in the trunk, and the clock plan was revised. A reading of the
+revised plan against the requirements gave the cases below. Each was checked
+against the ss, tt and ff Liberty views and the extracted wires of run r10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The north half of the tree crossed the macro row through the channel
+       nearest the middle, about 0.4 mm east of the centre, so the north
+       taps lay 5.7 mm from the pin along the tree against 5.0 mm for the
+       south ones (run r11, section 3), and balance pulled every branch up
+       to the north ones.
+     - high
+     - The root in the west column feeds one trunk per band, and each runs
+       east beside the row to its band's middle. No clock wire crosses the
+       row.
+     - Stage table of run r11 at ss on extracted wires; clock report of
+       run r12, split into trunk and local parts.
+   * - C2
+     - Wider stage spacing alone cannot meet the trunk budget. A single
+       clkinv_16 stage costs about 0.35 ns/mm at ss whatever its spacing,
+       and a stage into a split 0.46 ns/mm (run r11, section 5).
+     - high
+     - Band stages of two clkinv_16 side by side, widened up to four where
+       their output slew at ss passes 0.22 ns. Buffers at the root and the
+       taps keep the loads of the pin and of a crowded tap's drivers low.
+       The parallel drivers are listed in the sign-off configuration.
+     - Trial trees on run r10's placement (run r11, section 7); sign-off
+       structure and equiv on a trial tree; routed run r12 through timing,
+       extraction, equivalence and LVS.
+   * - C3
+     - The local tree costs 1.3 to 1.6 ns at ss, not 1.2 ns. A gate into
+       eight leaves took 0.7 ns.
+     - medium
+     - Local budget 1.5 ns, trunk 1.5 ns, balance spread 0.2 ns. Gates take
+       at most 36 registers within 200 um.
+     - Clock report of run r12 at ss, split into trunk and local parts.
+   * - C4
+     - A path between registers in different bands shares only the root, so
+       the 5% early and late derates alone give about 0.3 ns of skew.
+     - medium
+     - Skew budgeted as 10% of the delay the two registers do not share plus
+       0.15 ns of balance residue, about 0.45 ns, checked at ss, tt and ff.
+     - Clock reports and crossing skew reports of run r12 at all three
+       corners and in both modes.
+   * - C5
+     - Delay cells that fill a gap at ss slow 2.6 to 3.0 times from ff to
+       ss, against about 2.1 for the inverters they stand for, so their
+       branches run early at ff, and balancing after routing came after hold
+       repair.
+     - medium
+     - Branches are balanced with clkbuf_1 and clkbuf_2, inverter pairs that
+       track the trunk, at the tree and again on extracted wires after
+       routing. The hold passes at ff in both modes follow the balance pass.
+     - Hold in both modes at ff and skew at ff of run r12.
