@@ -10,7 +10,7 @@ include flow/flow.mk
 
 
 .PHONY: all views vectors check-vectors model-test unit-test span-test bench coverage mutants \
-        early ci signoff signoff-command signoff-checks clock-reports check-final gate-reset gate-scan \
+        early ci signoff signoff-command signoff-checks clock-reports crossing-skew check-final gate-reset gate-scan \
         check-loop clean
 
 all: place
@@ -74,32 +74,41 @@ early: $(FLOW_BUILD)/detail_place.odb
 # ------------------------------------------------------------------------------
 
 # The command, then the project's own checks of what it does not measure:
-# insertion delay and skew for each mode and corner, the floorplan and scan
-# targets on the final layout, the regeneration loop, a four-state simulation
-# of the final netlist and a shift through every scan chain. Run it with -k to
-# see every miss.
+# insertion delay and skew for each mode and corner, the skew across the
+# divided-clock crossings, the floorplan and scan
+# targets on the final layout, the regeneration loop, four-state simulations
+# of reset and of the divided clock phase, and a shift through every scan
+# chain. Run it with -k to see every miss.
 CHECK_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECKS         = build/checks
 clock_reports  = $(foreach mode,func scan,$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_$(mode)_$(corner).rpt))
+crossing_reports = $(foreach mode,func scan,$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/crossing_$(mode)_$(corner).rpt))
 
 signoff: signoff-command signoff-checks
 
 signoff-command: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
 
-signoff-checks: clock-reports check-final check-loop
+signoff-checks: clock-reports crossing-skew check-final check-loop
 	$(MAKE) gate-reset GATE_NETLIST=$(FLOW_BUILD)/synth.v
 	$(MAKE) gate-reset GATE_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) gate-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v
+	$(MAKE) gate-phase PHASE_NETLIST=$(FLOW_BUILD)/synth.v
+	$(MAKE) gate-phase PHASE_NETLIST=$(FLOW_BUILD)/final.v
 
-GATE_NETLIST ?= $(FLOW_BUILD)/synth.v
-SCAN_NETLIST ?= $(FLOW_BUILD)/stitch.v
+GATE_NETLIST  ?= $(FLOW_BUILD)/synth.v
+SCAN_NETLIST  ?= $(FLOW_BUILD)/stitch.v
+PHASE_NETLIST ?= $(FLOW_BUILD)/final.v
 
 gate-reset: $(GATE_NETLIST)
 	$(PYTHON) tests/gate/run_reset.py $(GATE_NETLIST) --build $(CHECKS)/reset
 
 gate-scan: $(SCAN_NETLIST)
 	$(PYTHON) tests/gate/run_scan.py $(SCAN_NETLIST) --build $(CHECKS)/scan
+
+.PHONY: gate-phase
+gate-phase: $(PHASE_NETLIST)
+	$(PYTHON) tests/gate/run_phase.py $(PHASE_NETLIST) --build $(CHECKS)/phase_$(basename $(notdir $(PHASE_NETLIST))) --jobs 3
 
 check-loop:
 	$(PYTHON) scripts/check_loop.py --build $(CHECKS)/loop --jobs 4
@@ -115,6 +124,27 @@ $(CHECKS)/clock_$(1)_$(2).rpt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/handoff/sti
 endef
 $(foreach mode,func scan,$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_report,$(mode),$(corner)))))
 
+crossing-skew: $(CHECKS)/crossing_skew.rpt
+
+# one corner a session, see scripts/crossing_skew.tcl
+define crossing_report
+$(CHECKS)/crossing_$(1)_$(2).rpt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/handoff/stint_fde_$(2).spef scripts/crossing_skew.tcl constraints/$(1).sdc
+	@mkdir -p $(CHECKS)
+	CROSSING_DB=$(FLOW_BUILD)/final.odb CROSSING_MODE=$(1) CROSSING_CORNER=$(2) CROSSING_SPEF=$(FLOW_BUILD)/handoff/stint_fde_$(2).spef \
+	    CROSSING_REPORT=$$@.new $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/crossing_skew.tcl
+	mv $$@.new $$@
+endef
+$(foreach mode,func scan,$(foreach corner,$(CHECK_CORNERS),$(eval $(call crossing_report,$(mode),$(corner)))))
+
+$(CHECKS)/crossing_skew.rpt: $(crossing_reports)
+	cat $^ > $@
+
+$(FLOW_BUILD)/handoff/crossing_skew.rpt: $(CHECKS)/crossing_skew.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(FLOW_BUILD)/handoff/crossing_skew.rpt
+
 check-final: $(FLOW_BUILD)/final.odb
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(FLOW_BUILD)/final.odb flow/settings.mk
 
@@ -122,7 +152,52 @@ check-final: $(FLOW_BUILD)/final.odb
 #  Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-vectors model-test unit-test span-test schedule bench coverage mutants place early check-floorplan
+# CI places the block in a build of its own, with global placement not timing
+# driven, and legalizes the stitched database without repair, because repair
+# after such a placement runs for over half an hour. The early sign-off and the
+# floorplan and scan check then judge that database, which gives no slack
+# figure. The function parts and the flow run side by side on CI_CORES threads
+# in all, each part with its log in $(CI_BUILD)/logs.
+CI_BUILD          ?= build/ci
+CI_CORES          ?= 8
+CI_FLOW_CORES     ?= 4
+CI_FLOW            = $(CI_BUILD)/flow
+ci_function_cores  = $(shell expr $(CI_CORES) - $(CI_FLOW_CORES))
+
+.PHONY: ci-function ci-layout
+
+define ci_part
+	@mkdir -p $(CI_BUILD)/logs
+	@start=$$(date +%s); \
+	if $(2) > $(CI_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(CI_BUILD)/logs/$(1).log; \
+	  echo "ci: $(1) FAILED after $$(( $$(date +%s) - start )) s, see $(CI_BUILD)/logs/$(1).log"; \
+	  exit 1; \
+	fi
+endef
+
+ci: views
+	@test $(ci_function_cores) -ge 1 || { echo "CI_FLOW_CORES must be below CI_CORES"; exit 1; }
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-function:
+	$(call ci_part,check-vectors,$(MAKE) check-vectors)
+	$(call ci_part,model-test,$(MAKE) model-test)
+	$(call ci_part,unit-test,$(MAKE) unit-test)
+	$(call ci_part,span-test,$(MAKE) span-test)
+	$(call ci_part,schedule,$(MAKE) schedule)
+	$(call ci_part,bench,$(MAKE) bench SIGNOFF_CORES=$(ci_function_cores))
+	$(call ci_part,coverage,$(MAKE) coverage SIGNOFF_CORES=$(ci_function_cores))
+	$(call ci_part,mutants,$(MAKE) mutants SIGNOFF_CORES=$(ci_function_cores))
+
+ci-layout:
+	$(call ci_part,flow,$(MAKE) FLOW_BUILD=$(CI_FLOW) PLACE_TIMING_DRIVEN=0 NUM_CORES=$(CI_FLOW_CORES) $(CI_FLOW)/stitch.odb)
+	$(call ci_part,legalize,FLOW_BUILD=$(CI_FLOW) FLOW_VIEWS=$(CI_FLOW)/views FLOW_INPUT=stitch FLOW_STAGE=legal \
+	    $(OPENROAD) -no_init -no_splash -threads $(CI_FLOW_CORES) -exit flow/detail_place.tcl)
+	$(call ci_part,early,signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW)/legal.odb --out $(CI_BUILD)/early -j $(CI_FLOW_CORES))
+	$(call ci_part,floorplan,$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(CI_FLOW)/legal.odb flow/settings.mk)
 
 clean: flow-clean
 	rm -rf build/signoff build/span

@@ -29,29 +29,56 @@ each figure.
 ``make handoff`` builds the views from the final database into
 build/flow/handoff/. They are listed in the table below.
 
-========================  ====================================================
-File                      Contents and source
-========================  ====================================================
-stint_fde.gds             layout with the standard cells and the PDK's SRAM
-                          GDS merged in (KLayout, from the final DEF)
-stint_fde.lef             abstract view (flow/final.tcl, write_abstract_lef
-                          with occupied layers bloated)
-stint_fde.v               gate netlist without supply pins
-stint_fde_CORNER.lib      timing model of the functional mode, one per corner
-                          (flow/views.tcl)
-stint_fde_CORNER.spef     extracted parasitics, one per corner
-                          (flow/views.tcl)
-func.sdc, scan.sdc        the block's constraints for both modes
-========================  ====================================================
+==========================  ==================================================
+File                        Contents and source
+==========================  ==================================================
+stint_fde.gds               layout with the standard cells and the PDK's SRAM
+                            GDS merged in (KLayout, from the final DEF)
+stint_fde.lef               abstract view with antenna areas
+                            (flow/abstract.tcl)
+stint_fde.v                 gate netlist without supply pins, fill, decap
+                            and tap cells (flow/abstract.tcl)
+stint_fde_MODE_CORNER.lib   timing model of each mode (func, scan) at each
+                            corner (flow/views.tcl)
+stint_fde_CORNER.spef       extracted parasitics, one per corner
+                            (flow/extract.tcl)
+func.sdc, scan.sdc          the block's constraints for both modes, with the
+                            reference register of each port budget named
+                            (flow/handoff_sdc.tcl)
+crossing_skew.rpt           crossing skew report (section 2.4)
+check_handoff.rpt           read-back of every view (section 2.5)
+==========================  ==================================================
 
-Each Liberty view and its SPEF are written in an OpenROAD session of their
-own, one corner per session. With several corners loaded in one session the
-fast view would take the slow clock-to-output delays. The Liberty views are
-timed without the SDC's port driving cells, so that the top's own drivers are
-not counted twice, and the extraction gives each via the kit's typical cut
-resistance, which the technology LEF leaves out. The netlist with supply
-pins (fill and tap cells left out) is written beside the others as
-build/flow/final_power.v and is not copied into the hand-off folder.
+Each SPEF and each Liberty view is written in an OpenROAD session of its
+own, one mode and corner per session. With several corners loaded in one
+session the fast view would take the slow clock-to-output delays. The Liberty
+views are timed without the SDC's port driving cells, so that the top's own
+drivers are not counted twice, and their supply pins VDD and VSS are given as
+pg_pin groups at the corner's voltage. The extraction gives each via the
+kit's typical cut resistance, which the technology LEF leaves out. The
+netlist with supply pins (fill and tap cells left out) is written beside the
+others as build/flow/final_power.v and is not copied into the hand-off
+folder.
+
+The abstract view is written by write_abstract_lef with the occupied layers
+bloated, which covers li1 to met4 with one obstruction over the whole
+outline. Its met5 obstruction is removed, since met5 holds only the supply
+straps and these are the abstract's supply pins on met4 and met5. The clock
+pins clk_smp and hclk are marked USE CLOCK, and every signal pin carries the
+gate and diffusion areas of the cell pins that its net reaches inside the
+block (ANTENNAGATEAREA, ANTENNADIFFAREA), taken from the cells' LEF. The nine
+unused inputs (ahb_burst, ahb_prot, ahb_mastlock and ahb_trans[0]) reach no
+cell and carry neither. The metal of those nets inside the block is not
+given.
+
+The hand-off SDC files are the committed constraints with the one difference
+that they stand alone. The committed files find the reference register of
+each port budget with ``at_mean_arrival`` of the sign-off installation. The
+hand-off files name that register instead, as found on the routed block with
+all three corners loaded, and list the mean clock arrival from the block pin
+at each corner in a comment beside it. They set the clocks propagated. On
+run r10, read with the netlist and the SPEF of each corner, they gave the
+setup and hold slack of sign-off to within 4 ps.
 
 2.2 Corners
 -----------
@@ -75,10 +102,86 @@ The SRAMs have one typical view, which serves every corner (section 10).
 ``make signoff`` builds the layout where it is out of date, runs
 ``signoff run signoff/stint_fde.toml`` into build/signoff/full/ and then the
 project's own checks. These write the insertion delay and skew of each mode and corner to
-build/checks/clock_MODE_CORNER.rpt (scripts/clock_report.tcl) and run the
+build/checks/clock_MODE_CORNER.rpt (scripts/clock_report.tcl), write the
+crossing skew report (section 2.4) and run the
 floorplan and scan check on the final database. The figures of the sign-off
 command, including clock_latency_ns, clock_skew_ns, setup_slack_ns,
 hold_slack_ns and ir_drop_pct, stand in build/signoff/full/report.json.
+
+2.4 Crossing skew report
+------------------------
+
+``make signoff`` writes the skew across the crossings between clk_smp,
+clk_eq and clk_blk to build/checks/crossing_skew.rpt, and ``make handoff``
+copies it into the hand-off folder. scripts/crossing_skew.tcl runs one
+OpenROAD session for each mode and corner on the final database, with the
+SPEF of that corner, because with several corners loaded a generated clock's
+latency mixes them. In scan mode clk_scan reaches every register, so the
+registers are sorted by the clock branch that serves them.
+
+For each direction between two of the clocks, every timed endpoint of a flop
+on the capturing clock is paired with each flop of the launching clock in its
+fan-in. The latency of a flop is the late arrival of its active edge from the
+block pin (the opening edge for a lockup latch), and the skew of a pair is
+the capture latency less the launch latency. A negative skew means that the
+capturing flop is clocked first. SRAMs and ports are left out. The report
+gives the number of endpoints and pairs in each direction and the latencies
+of the pair with the largest skew. The script fails where a skew is over
+0.6 ns, where a direction other than clk_blk to clk_eq has no path, or where
+it cannot run. clk_blk and clk_eq meet only in the weight SRAM.
+
+The figures of run r10 are listed in the table below. Each skew is the
+largest of both modes, and the counts are those of the functional mode. In
+scan mode the reset synchronizer is bypassed, which leaves 200 and 169
+endpoints from clk_smp to clk_eq and clk_blk.
+
+==================  =========  =====  ============  ============  ============
+Crossing            Endpoints  Pairs  ss skew, ns   tt skew, ns   ff skew, ns
+==================  =========  =====  ============  ============  ============
+clk_smp to clk_eq   449        542    -0.244        -0.134        -0.087
+clk_smp to clk_blk  2,623      3,071  -0.372        -0.241        -0.167
+clk_eq to clk_smp   83         115    0.189         0.101         0.070
+clk_eq to clk_blk   50         310    0.191         0.103         0.062
+clk_blk to clk_smp  141        7,549  -0.396        -0.230        -0.149
+==================  =========  =====  ============  ============  ============
+
+2.5 Read-back
+-------------
+
+``make handoff`` ends with scripts/check_handoff.py, which reads every view
+back once and writes the result to check_handoff.rpt in the hand-off folder.
+It fails where a view is missing or empty, where a tool reports an error or
+does not finish, or where one of the checks in the table below fails.
+
+===============================  ========  ===================================
+View                             Tool      Check
+===============================  ========  ===================================
+stint_fde.lef                    OpenROAD  class BLOCK, every signal pin on
+                                           its edge and layer (section 3.2),
+                                           supply pins on met4 and met5 only,
+                                           obstructions over the outline on
+                                           met1 to met4 and none on met5
+stint_fde.lef with stint_fde.v   Python    antenna areas on every pin that
+                                           the netlist connects, on no other
+stint_fde.gds                    KLayout   one top cell stint_fde, outline
+                                           equal to the abstract's, no empty
+                                           cell, eight SRAMs, a label on
+                                           every pin shape of the abstract
+stint_fde.v, SPEF, Liberty and   OpenSTA   for each mode and corner, netlist
+SDC                                        linked, SPEF read and every loaded
+                                           driver annotated, SDC read, all
+                                           without warning, Liberty pins
+                                           equal to the netlist's ports
+func.sdc, scan.sdc               Python    no sourced file, environment
+                                           variable, file command or
+                                           absolute path
+crossing_skew.rpt                Python    one verdict for each mode and
+                                           corner
+===============================  ========  ===================================
+
+The OpenSTA sessions also record the worst setup and hold slack and what
+check_setup reports. For run r10 every check passed. In scan mode check_setup
+reports hclk without an input delay, since no register sees that port there.
 
 3 Outline, pins and layers
 ==========================
@@ -123,10 +226,11 @@ Signals route on met1 to met4, and the clock nets on met3 and met4. The supply
 grid uses met1, met4 and met5 (section 4). The block's signal pins are on met2
 and met3 and its supply pins on met4 and met5.
 
-The abstract view covers each layer that the block uses with one obstruction
-over the whole outline. Since met5 carries supply straps over the whole core,
-the top can route no wire across the block, on any layer. Top-level signals
-between the north and south sides must go around the strip.
+The abstract view covers li1 to met4 with one obstruction over the whole
+outline. met5 has no obstruction, so that the supply pins on it stay open to
+the top, but it carries supply straps over the whole core, so the top can
+route no wire across the block on any layer. Top-level signals between the
+north and south sides must go around the strip.
 
 4 Supply
 ========
@@ -249,7 +353,43 @@ ff_n40C_1v95   1.723 (clk_blk)             0.274 (clk_blk)
 =============  ==========================  ==========================
 
 The hclk registers see 1.52 ns at ss. The skew across a crossing is at most
-0.37 ns at ss.
+0.396 ns at ss (section 2.4).
+
+5.4 Phase after reset
+---------------------
+
+The divided clocks start in one phase after rst_smp_n is released
+(Stint-FDE specification, section 13.3). Edges are counted on clk_smp from
+edge 0, on which the reset synchronizer's output rises. That is the second
+edge after the release, or the third when the release falls within the
+synchronizer's setup and hold window. Until edge 0 the counter is held at 0
+and both divided clocks are low. The first edges are listed in the table
+below.
+
+=====  =======  ============  ============
+Edge   Counter  clk_eq        clk_blk
+=====  =======  ============  ============
+0      0        low           low
+1      1        low           low
+2      2        first rise    low
+3      3        low           low
+4      0        rises         first rise
+=====  =======  ============  ============
+
+From then on the counter becomes n modulo 4 on edge n, clk_eq rises on every
+even edge and clk_blk on every edge that is a multiple of 4. A reset of
+hresetn alone leaves the phase as it is. No divided clock leaves the block,
+so the phase concerns the top only where a model or a test follows the block
+cycle by cycle.
+
+``make gate-phase`` shows the phase in a four-state simulation of the final
+netlist (tests/gate/run_phase.py). Every register starts unknown, rst_smp_n
+is released at 0.05, 3.1, 6.3, 9.4 and 12.45 ns after a clk_smp edge, and one
+more case resets hresetn alone once the clocks run. The simulation checks
+every edge up to edge 96 and every copy of the two clock gates. Run r10
+passes it on its synthesized and final netlists. The cell models have no
+timing, so the third-edge case of a release inside the setup window is not
+simulated.
 
 6 Resets
 ========
@@ -437,5 +577,6 @@ The items below must be checked at the chip level.
 8. Timing across the hierarchy is checked flat as well, with the block's
    netlist and the SPEF of each corner, since the Liberty views leave out the
    paths inside the block.
-9. The sessions that read the hand-off SDC files can source
-   /opt/signoff/sdc.tcl.
+9. The hand-off SDC files are read with the block's clocks propagated. A
+   top that times the block's ports against its clock pins converts the
+   budgets with the mean arrivals listed in those files.

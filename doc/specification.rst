@@ -596,6 +596,34 @@ that it drops, which takes three edges of the other side's clock (two
 synchronizer flops and the register behind them) and so at most 60 ns for
 rst_smp_n and 37.5 ns for hresetn at the clocks of section 13.1.
 
+13.3 Phase after reset
+----------------------
+
+While rst_smp_n is asserted the phase counter is held at 0, so both clock
+gates are closed and clk_eq and clk_blk are low from the second clk_smp edge
+after the assertion. The reset synchronizer's output rises on the second
+clk_smp rising edge after rst_smp_n is released, or on the third when the
+release falls within the setup and hold window of the first. Edges are
+numbered from that one, edge 0, and the counter value of an edge is the one
+that it loads.
+
+The first edges after the release are listed in the table below.
+
+=====  =======  ============  ============
+Edge   Counter  clk_eq        clk_blk
+=====  =======  ============  ============
+0      0        low           low
+1      1        low           low
+2      2        first rise    low
+3      3        low           low
+4      0        rises         first rise
+=====  =======  ============  ============
+
+On every later edge n the counter becomes n modulo 4. clk_eq rises on every
+even edge and clk_blk on every edge that is a multiple of 4, where all three
+clocks rise together. A reset of hresetn alone touches neither the counter
+nor the gates, and the phase runs on through it.
+
 14 Modes
 ========
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  final.tcl  Final database, netlist, DEF and abstract
+#  final.tcl  Final database, netlist and DEF
 # ==============================================================================
 
 source flow/stage.tcl
@@ -14,6 +14,5 @@ check_placement -verbose
 write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd -remove_cells [list {*}$::env(FILL_CELLS) {*}$::env(FINAL_FILL_CELLS) sky130_fd_sc_hd__tapvpwrvgnd_1] $build/final_power.v
-write_abstract_lef -bloat_occupied_layers $build/stint_fde.lef
 
 save_stage

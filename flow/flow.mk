@@ -170,25 +170,44 @@ $(FLOW_BUILD)/stint_fde.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
 # ------------------------------------------------------------------------------
 
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES   = func scan
+HANDOFF         = $(FLOW_BUILD)/handoff
+handoff_views   = $(HANDOFF)/stint_fde.gds $(HANDOFF)/stint_fde.lef $(HANDOFF)/stint_fde.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/stint_fde_$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode).sdc \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/stint_fde_$(mode)_$(corner).lib))
 
-$(FLOW_BUILD)/handoff/stint_fde_%.lib $(FLOW_BUILD)/handoff/stint_fde_%.spef: $(FLOW_BUILD)/final.odb flow/views.tcl flow/extraction.tcl
-	FLOW_INPUT=final FLOW_STAGE=views_$* TIMING_CORNER=$* $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) \
-	    -log $(FLOW_BUILD)/logs/views_$*.log -exit flow/views.tcl
+# Every view of a corner is written in an OpenROAD session of its own, since
+# with several corners loaded the fast view takes the slow delays.
+$(HANDOFF)/stint_fde_%.spef: $(FLOW_BUILD)/final.odb flow/extract.tcl flow/extraction.tcl
+	@mkdir -p $(@D) $(FLOW_BUILD)/logs
+	EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_CORNER=$* EXTRACT_SPEF=$@ $(OPENROAD) -no_init -no_splash \
+	    -threads $(NUM_CORES) -log $(FLOW_BUILD)/logs/extract_$*.log -exit flow/extract.tcl
 
-$(FLOW_BUILD)/handoff/stint_fde.%: $(FLOW_BUILD)/stint_fde.%
+define timing_view
+$(HANDOFF)/stint_fde_$(1)_%.lib: $(FLOW_BUILD)/final.odb $(HANDOFF)/stint_fde_%.spef flow/views.tcl constraints/$(1).sdc
+	FLOW_INPUT=final FLOW_STAGE=views_$(1)_$$* VIEW_MODE=$(1) TIMING_CORNER=$$* $(OPENROAD) -no_init -no_splash \
+	    -threads $(NUM_CORES) -log $(FLOW_BUILD)/logs/views_$(1)_$$*.log -exit flow/views.tcl
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call timing_view,$(mode))))
+
+# The port budgets of the hand-off constraints name their reference registers,
+# found with all three corners loaded.
+$(HANDOFF)/%.sdc: $(FLOW_BUILD)/final.odb constraints/%.sdc flow/handoff_sdc.tcl \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/stint_fde_$(corner).spef)
+	FLOW_INPUT=final FLOW_STAGE=sdc_$* VIEW_MODE=$* $(OPENROAD) -no_init -no_splash \
+	    -threads $(NUM_CORES) -log $(FLOW_BUILD)/logs/sdc_$*.log -exit flow/handoff_sdc.tcl
+
+$(HANDOFF)/stint_fde.%: $(FLOW_BUILD)/stint_fde.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_BUILD)/handoff/stint_fde.v: $(FLOW_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final.v $@
+$(FLOW_BUILD)/stint_fde.lef $(FLOW_BUILD)/stint_fde.v &: $(FLOW_BUILD)/final.odb flow/abstract.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	FLOW_INPUT=final FLOW_STAGE=abstract $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) \
+	    -log $(FLOW_BUILD)/logs/abstract.log -exit flow/abstract.tcl
 
-$(FLOW_BUILD)/handoff/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-handoff: $(FLOW_BUILD)/handoff/stint_fde.gds $(FLOW_BUILD)/handoff/stint_fde.lef $(FLOW_BUILD)/handoff/stint_fde.v \
-         $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/handoff/stint_fde_$(corner).lib $(FLOW_BUILD)/handoff/stint_fde_$(corner).spef) \
-         $(FLOW_BUILD)/handoff/func.sdc $(FLOW_BUILD)/handoff/scan.sdc
-
-$(FLOW_BUILD)/stint_fde.lef: $(FLOW_BUILD)/final.odb
+# Every view is read back by a tool, and the results are kept beside them.
+handoff: $(handoff_views)
+	$(FLOW_PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --views $(FLOW_VIEWS) \
+	    --report $(HANDOFF)/check_handoff.rpt --logs $(FLOW_BUILD)/logs/check_handoff --jobs $(NUM_CORES)

@@ -84,6 +84,36 @@ module scan_tb;
   );
 
   // --------------------------------------------------------------------------
+  // SRAM chip selects
+  // --------------------------------------------------------------------------
+  // Random chain contents reach the macro pins during the shift, so a chip
+  // select that is low or unknown on a clock edge counts as an access. The
+  // generated include names every macro and calls sram_edge on each rising
+  // edge of both of its port clocks.
+  localparam int SRAM_SHOWN = 5;
+
+  string sram_name     [`SRAM_COUNT];
+  int    sram_edges    [`SRAM_COUNT][2];
+  int    sram_accesses [`SRAM_COUNT][2];
+  int    sram_low      = 0;
+  int    sram_unknown  = 0;
+
+  task automatic sram_edge(input int index, input int port, input logic select_n);
+    sram_edges[index][port]++;
+    if (scan_en === 1'b1 && select_n !== 1'b1) begin
+      sram_accesses[index][port]++;
+      if (select_n === 1'b0) sram_low++;
+      else sram_unknown++;
+      if ((select_n === 1'b0 ? sram_low : sram_unknown) <= SRAM_SHOWN) begin
+        $display("SRAM ACCESS %s port %0d csb%0d %b at %0.3f ns", sram_name[index], port, port, select_n,
+                 $realtime);
+      end
+    end
+  endtask
+
+  `include "sram_probes.vh"
+
+  // --------------------------------------------------------------------------
   // Expected chains
   // --------------------------------------------------------------------------
   int length [CHAINS];
@@ -164,10 +194,29 @@ module scan_tb;
                  measured);
       end
     end
+    for (int index = 0; index < `SRAM_COUNT; index++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (sram_edges[index][port] == 0) begin
+          errors++;
+          $display("SCAN ERROR: no clock edge reached port %0d of %s, so its chip select was not judged", port,
+                   sram_name[index]);
+        end
+      end
+      if (sram_accesses[index][0] + sram_accesses[index][1] > 0) begin
+        $display("sram %s: port 0 selected on %0d of %0d edges, port 1 on %0d of %0d", sram_name[index],
+                 sram_accesses[index][0], sram_edges[index][0], sram_accesses[index][1], sram_edges[index][1]);
+      end
+    end
+    $display("SRAM accesses during shift: %0d (csb low %0d, unknown %0d)", sram_low + sram_unknown, sram_low,
+             sram_unknown);
+    if (sram_low + sram_unknown > 0) begin
+      errors++;
+      $display("SCAN ERROR: %0d SRAM accesses while scan_en is asserted", sram_low + sram_unknown);
+    end
     if (errors == 0) begin
       $display("GATE SCAN PASS");
     end else begin
-      $display("GATE SCAN FAIL: %0d chains", errors);
+      $display("GATE SCAN FAIL: %0d errors", errors);
     end
   endtask
 
