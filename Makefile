@@ -156,15 +156,16 @@ check-final: $(FLOW_BUILD)/final.odb
 # driven, and legalizes the stitched database without repair, because repair
 # after such a placement runs for over half an hour. The early sign-off and the
 # floorplan and scan check then judge that database, which gives no slack
-# figure. The function parts and the flow run side by side on CI_CORES threads
-# in all, each part with its log in $(CI_BUILD)/logs.
+# figure. The flow, the project's tests and the sign-off function checks run
+# side by side on CI_CORES threads in all, each part with its log in
+# $(CI_BUILD)/logs. The unit and span benches build on two threads.
 CI_BUILD          ?= build/ci
 CI_CORES          ?= 8
-CI_FLOW_CORES     ?= 4
+CI_FLOW_CORES     ?= 3
 CI_FLOW            = $(CI_BUILD)/flow
-ci_function_cores  = $(shell expr $(CI_CORES) - $(CI_FLOW_CORES))
+ci_signoff_cores   = $(shell expr $(CI_CORES) - $(CI_FLOW_CORES) - 2)
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-layout ci-tests ci-signoff
 
 define ci_part
 	@mkdir -p $(CI_BUILD)/logs
@@ -179,18 +180,8 @@ define ci_part
 endef
 
 ci: views
-	@test $(ci_function_cores) -ge 1 || { echo "CI_FLOW_CORES must be below CI_CORES"; exit 1; }
-	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
-
-ci-function:
-	$(call ci_part,check-vectors,$(MAKE) check-vectors)
-	$(call ci_part,model-test,$(MAKE) model-test)
-	$(call ci_part,unit-test,$(MAKE) unit-test)
-	$(call ci_part,span-test,$(MAKE) span-test)
-	$(call ci_part,schedule,$(MAKE) schedule)
-	$(call ci_part,bench,$(MAKE) bench SIGNOFF_CORES=$(ci_function_cores))
-	$(call ci_part,coverage,$(MAKE) coverage SIGNOFF_CORES=$(ci_function_cores))
-	$(call ci_part,mutants,$(MAKE) mutants SIGNOFF_CORES=$(ci_function_cores))
+	@test $(ci_signoff_cores) -ge 1 || { echo "CI_CORES must exceed CI_FLOW_CORES by 3 or more"; exit 1; }
+	$(MAKE) --no-print-directory -j 3 ci-layout ci-tests ci-signoff
 
 ci-layout:
 	$(call ci_part,flow,$(MAKE) FLOW_BUILD=$(CI_FLOW) PLACE_TIMING_DRIVEN=0 NUM_CORES=$(CI_FLOW_CORES) $(CI_FLOW)/stitch.odb)
@@ -198,6 +189,18 @@ ci-layout:
 	    $(OPENROAD) -no_init -no_splash -threads $(CI_FLOW_CORES) -exit flow/detail_place.tcl)
 	$(call ci_part,early,signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW)/legal.odb --out $(CI_BUILD)/early -j $(CI_FLOW_CORES))
 	$(call ci_part,floorplan,$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(CI_FLOW)/legal.odb flow/settings.mk)
+
+ci-tests:
+	$(call ci_part,check-vectors,$(MAKE) check-vectors)
+	$(call ci_part,model-test,$(MAKE) model-test)
+	$(call ci_part,schedule,$(MAKE) schedule)
+	$(call ci_part,unit-test,$(MAKE) unit-test)
+	$(call ci_part,span-test,$(MAKE) span-test)
+
+ci-signoff:
+	$(call ci_part,bench,$(MAKE) bench SIGNOFF_CORES=$(ci_signoff_cores))
+	$(call ci_part,coverage,$(MAKE) coverage SIGNOFF_CORES=$(ci_signoff_cores))
+	$(call ci_part,mutants,$(MAKE) mutants SIGNOFF_CORES=$(ci_signoff_cores))
 
 clean: flow-clean
 	rm -rf build/signoff build/span

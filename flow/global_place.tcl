@@ -31,7 +31,13 @@ foreach port {test_mode scan_en} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set_routing_layers -signal [join $::env(SIGNAL_LAYERS) -] -clock [join $::env(CLOCK_LAYERS) -]
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+# CI turns timing-driven mode off in its own build, because its checks judge
+# no slack and the timing-driven passes take most of the stage.
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  global_placement -density $::env(PLACE_DENSITY) -timing_driven
+} else {
+  global_placement -density $::env(PLACE_DENSITY)
+}
 
 report_stage
 save_stage

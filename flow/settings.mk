@@ -61,6 +61,7 @@ export SCAN_PLAIN           = *.stage_meta*
 export DONT_USE             = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 export PLACE_DENSITY        = 0.55
+export PLACE_TIMING_DRIVEN  = 1
 export SIGNAL_LAYERS        = met1 met4
 export CLOCK_LAYERS         = met3 met4
 export TIMING_CORNER        = ss_100C_1v60

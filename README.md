@@ -58,13 +58,17 @@ figure and cause.
 
 ## Test command
 
-`bash .ci/run` installs the Debian packages it needs and runs `make ci`:
-vector, table and ROM checks against their generators, the model's tests, the
-unit benches, the RTL at EXCESS_SPAN 8 and 24 against the model, the schedule
-calculator, `signoff run --only lock,design,bench`, `--only coverage` and
-`--only mutants`, the flow through scan stitching and detailed placement,
-`signoff run --early` on the placed database, and the floorplan and scan
-check.
+`bash .ci/run` installs the Debian packages it needs and runs `make ci` on
+eight threads. It runs the vector, table and ROM checks against their
+generators, the model's tests, the unit benches, the RTL at EXCESS_SPAN 8 and
+24 against the model, the schedule calculator, `signoff run --only
+lock,design,bench`, `--only coverage` and `--only mutants`. Beside these, the
+flow runs in a build of its own (build/ci/flow) through scan stitching, with
+global placement not timing-driven, and the stitched database is legalized
+without repair. `signoff run --early` and the floorplan and scan check then
+judge that database. The stages stop on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply.
+CI gives no slack figure, and each part leaves its log in build/ci/logs.
 
 `make signoff` (hours, outside CI) builds the block from synthesis to GDS,
 runs the whole `signoff` command and then the project's own checks:
