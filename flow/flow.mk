@@ -45,13 +45,23 @@ flow-clean:
 #  SRAM views
 # ------------------------------------------------------------------------------
 
-# The LEF copies give every input pin a gate area, so that the antenna repair
-# protects nets into the macros. The Liberty copies drop the 0.04 ns input slew
-# limit, which no driver meets at ss_100C_1v60; the SDC sets the limit instead.
+# The LEF copies give every input pin the gate area that it drives inside the
+# macro, so that the antenna repair protects nets into the macros. The figures
+# are traced through each macro's netlist in the PDK
+# (libs.ref/sky130_sram_macros/spice/<macro>.spice), alike in all three. Each
+# data, address, write-mask, chip-select and write-enable pin drives only the
+# D input of its own input flop (cell sky130_fd_bd_sram__openram_dff, nfet
+# 1 x 0.15 um and pfet 3 x 0.15 um), 0.60 um2. Each clock pin drives only the
+# first inverter of its clock driver (cell pinv_6 in pdriver_1, pfet
+# 1.12 x 0.15 um and nfet 0.36 x 0.15 um), 0.222 um2. No input pin reaches a
+# diffusion. The Liberty copies drop the 0.04 ns input slew limit, which no
+# driver meets at ss_100C_1v60; the SDC sets the limit instead.
 $(FLOW_VIEWS)/%.lef: $(SRAM_HOME)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e 's/^VERSION .*/VERSION 5.8 ;/' \
-	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	    -e '/^ *PIN clk[01] *$$/,/DIRECTION/s/DIRECTION INPUT ;/&\n      ANTENNAGATEAREA 0.222 ;/' \
+	    -e 't' \
+	    -e 's/DIRECTION INPUT ;/&\n      ANTENNAGATEAREA 0.6 ;/' $< > $@
 
 $(FLOW_VIEWS)/%.lib: $(SRAM_HOME)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
@@ -125,7 +135,7 @@ $(eval $(call flow_stage,grid,taps))
 $(eval $(call flow_stage,scan,grid))
 $(eval $(call flow_stage,global_place,scan))
 $(eval $(call flow_stage,stitch,global_place))
-$(eval $(call flow_stage,repair,stitch))
+$(eval $(call flow_stage,repair,stitch,flow/sram_buffers.tcl))
 $(eval $(call flow_stage,detail_place,repair))
 $(eval $(call flow_stage,clock_tree,detail_place,flow/tree_rc.tcl flow/clock_branches.tcl))
 $(eval $(call flow_stage,clock_repair,clock_tree,flow/tree_rc.tcl))
