@@ -27,6 +27,11 @@ macros. It runs on an 80 MHz sample clock (clk_smp) and two clocks divided on
 the block, clk_eq (40 MHz) and clk_blk (20 MHz). A 50 MHz fabric clock (hclk),
 asynchronous to the other three, serves the AHB-Lite registers.
 
+The RTL is frozen at commit 6c3dc4e, which registers the estimator's tap
+select a cycle ahead (the run r10 slack report) and deselects the SRAMs during
+scan shift (the run r10 shift simulation). A later RTL change must cite the
+report, review finding or failing test that calls for it.
+
 2 Figures
 =========
 
@@ -802,34 +807,50 @@ skew across a crossing         0.6 ns between the flops that a path between
                                clk_smp, clk_eq and clk_blk joins
 =============================  ==============================================
 
-clk_smp enters at mid-height of the west edge. A trunk of
-sky130_fd_sc_hd__clkinv_16 stages, placed by script no more than 700 um
-apart, runs down into the south band and east to a split at the foot of the
-channel nearest the middle of the strip. The split feeds a root in each band,
-the north one through that channel, and each root divides with equal wire
-into eight taps: a repeater and three levels of halving. Every tap sees ten
-inverters. Wherever the trunk branches, each branch has a driver of its own
-beside the other, because a shared driver on two long wires was the slowest
-stage of the trunk. The trunk routes on met3 and met4 with double width and
-spacing.
+clk_smp enters at mid-height of the west edge, where a
+sky130_fd_sc_hd__clkbuf_16 root feeds one trunk per band. Each trunk runs
+from the west column into its band and east beside the macro row to the
+middle of the strip, so that no clock wire crosses the row, and divides there
+with equal wire into eight taps: a stage to each side, then two levels of
+halving. Stages stand no more than 1.5 mm apart. A stage of a band trunk is
+two sky130_fd_sc_hd__clkinv_16 side by side on one input and one output net,
+and any stage whose output slew at ss_100C_1v60 exceeds 0.22 ns is widened up
+to four cells. Wherever the trunk branches, each branch has a driver of its
+own beside the other. The taps are clkbuf_16, and every tap sees the same
+even number of inverters. The trunk routes on met3 and met4 with double width
+and spacing.
+
+The trunk is driver-limited. A single clkinv_16 stage costs about 0.35 ns/mm
+at ss and a stage into a split about 0.46 ns/mm, while the wire takes 8 to
+18% of a stage (run r11). The root and the taps are buffers because their
+small inputs keep the load on the block pin, and on the stage ahead of a
+crowded tap's extra drivers, low.
 
 Every flop sits behind one clock gate cell (sky130_fd_sc_hd__sdlclkp_4) fed by
 the tap nearest it in its band. The gates of clk_eq and clk_blk are cloned
 for every group of their flops and keep the enables of the originals. The
 free clk_smp groups get the same cell with its enable tied high, so that the
-three clocks see the same gate delay. A group holds at most 60 flops, and
-larger groups are halved by location until they fit. Each gate drives one
-level of sky130_fd_sc_hd__clkbuf_16 leaf buffers, each serving at most 20
-flops of a compact cluster. The SRAM clock pins have gates of their own, so
-that no gate mixes macros and flops. A tap with more than 12 gates gets
-further drivers beside it, each serving a compact part of its gates. The tree
-builder builds only the hclk tree below the hclk mux.
+three clocks see the same gate delay. A group holds at most 36 flops within
+200 um, and larger groups are halved by location until they fit, since a gate
+into eight leaves took 0.7 ns at ss. Each gate drives one level of
+sky130_fd_sc_hd__clkbuf_16 leaf buffers, each serving at most 20 flops of a
+compact cluster. The SRAM clock pins have gates of their own, so that no gate
+mixes macros and flops. A tap with more than 12 gates gets further drivers
+beside it, each serving a compact part of its gates. The tree builder builds
+only the hclk tree below the hclk mux.
 
-Delay cells ahead of each gate bring the mean latency of its flops to that of
-the slowest functional branch. The hclk mux takes clk_smp straight from its
-tap, and delay cells on that input balance the hclk flops with the others in
-scan mode without changing functional mode. That branch does not set the
-target, since it is timed in scan mode only.
+Clock buffers (clkbuf_1 and clkbuf_2) ahead of each gate bring the mean
+latency of its flops to that of the slowest functional branch. They are
+inverter pairs, whose delay tracks the trunk's from ss to ff, where delay
+cells slow 2.6 to 3.0 times against about 2.1. The branches are balanced
+again on extracted wires after routing (section 16.5). The hclk mux takes
+clk_smp from its tap's input, and buffers on that input balance the hclk flops
+with the others in scan mode without changing functional mode. That branch
+does not set the target, since it is timed in scan mode only.
+
+Insertion delay is measured from the block pin with the driving cell of the
+constraints on it (sky130_fd_sc_hd__buf_4), which adds about 0.12 ns ahead of
+the root at ss.
 
 16.4 Scan chains
 ----------------
@@ -854,11 +875,15 @@ mode, where the shift paths and the reset bypass are timed. Case analysis on
 test_mode and scan_en is lifted around each electrical repair, since it hides
 their nets from the repair.
 
-After detailed routing three ECO passes run on the routed database: setup
-and the electrical limits in functional mode at ss_100C_1v60, hold in
+After detailed routing and antenna repair, four ECO passes run on the routed
+database: the clock branches balanced in functional mode at ss_100C_1v60,
+setup and the electrical limits in functional mode at ss_100C_1v60, hold in
 functional mode at ff_n40C_1v95 and hold in scan mode at ff_n40C_1v95. Each
 reads wires extracted in a session of its own, repairs, keeps every cell but
 the new and resized ones in place, and routes again only the nets whose pins
 changed or whose cells moved or abut a moved cell. A pass that finds nothing
-to repair leaves the database as it is.
+to repair leaves the database as it is. The balance pass puts a chain of
+clock buffers ahead of each gate whose branch runs early by more than 1.15
+times the smallest buffer's delay, so that the hold passes see the final
+tree. The final stage fills the rows on the result of the last pass.
 

@@ -2,7 +2,8 @@
 #  eco.tcl  Repair of one mode and corner on the routed block
 # ==============================================================================
 
-# The caller sets eco_mode, eco_corner and eco_repair (setup or hold). Timing
+# The caller sets eco_mode, eco_corner and eco_repair (setup, hold, or clock
+# for the balance of the clock branches). Timing
 # is read on wires extracted from the routed block. Only new and resized
 # cells may move, and only their nets are routed again. A pass that finds
 # nothing to repair saves the block as it came.
@@ -31,7 +32,22 @@ set_propagated_clock [all_clocks]
 #  Work
 # ------------------------------------------------------------------------------
 
+# The clock pass counts the widest deficit of a branch against the slowest
+# functional branch as its negative slack.
+if {$eco_repair eq "clock"} {
+  source flow/clock_branches.tcl
+  set hclk_mux [$block findInst u_clocks.u_hclk_mux.u_cell]
+  set branches [find_branches $hclk_mux]
+  set smallest_delay [tcl::mathfunc::min {*}[lmap {cell delay} $::env(CLOCK_DELAY_CELLS) {set delay}]]
+}
+
 proc violations {} {
+  if {$::eco_repair eq "clock"} {
+    set means [branch_means $::branches $::hclk_mux]
+    set target [balance_target $means]
+    set deficit [tcl::mathfunc::max {*}[lmap entry $means {expr {$target - [lindex $entry 1]}}]]
+    return [list [expr {-$deficit * 1e-9}] 0]
+  }
   set side [expr {$::eco_repair eq "setup" ? "max" : "min"}]
   set slack [sta::worst_slack_cmd $side]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -43,7 +59,12 @@ set report [open $build/reports/$stage.rpt w]
 puts $report "stage $stage, $eco_mode.sdc at $eco_corner, extracted wires\n"
 puts $report [format "%-8s %-10s %10s %12s" when repair slack_ns electrical]
 puts $report [format "%-8s %-10s %10s %12d" before $eco_repair [sta::format_time $slack 3] $electrical]
-if {$slack >= 0 && ($eco_repair ne "setup" || $electrical == 0)} {
+if {$eco_repair eq "clock"} {
+  set settled [expr {-$slack * 1e9 < 1.15 * $smallest_delay}]
+} else {
+  set settled [expr {$slack >= 0 && ($eco_repair ne "setup" || $electrical == 0)}]
+}
+if {$settled} {
   puts $report "\nnothing to repair"
   close $report
   save_stage
@@ -98,6 +119,13 @@ if {$eco_repair eq "setup"} {
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+} elseif {$eco_repair eq "clock"} {
+  # Each branch gets the whole of its deficit at once, as a chain of clock
+  # buffers ahead of its gate, since the new cells' wires are not known
+  # before routing.
+  set means [branch_means $branches $hclk_mux]
+  report_branches $means
+  puts "eco: [balance_round $means [balance_target $means] clock_balance 1] clock buffers"
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
@@ -235,7 +263,12 @@ for {set attempt 0} {$attempt < 10} {incr attempt} {
   if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin_name]} {
     error $message
   }
-  set blocked [$block findInst [string map {\\ {}} $name]]
+  # The router prints escaped names, and the database holds some of them
+  # escaped and some not.
+  set blocked [$block findInst $name]
+  if {$blocked eq "NULL"} {
+    set blocked [$block findInst [string map {\\ {}} $name]]
+  }
   if {$blocked eq "NULL"} {
     error "DRT-1231 on $name, which is no instance"
   }

@@ -146,9 +146,11 @@ $(eval $(call flow_stage,detail_route,global_route))
 $(eval $(call flow_stage,antenna,detail_route))
 
 # ECO passes on the routed block, one mode and corner each, ahead of the
-# final stage
+# final stage. The clock branches are balanced first on extracted wires, so
+# that the hold passes see the final tree.
 eco_files = flow/eco.tcl flow/extract.tcl flow/extraction.tcl constraints/func.sdc constraints/scan.sdc
-$(eval $(call flow_stage,eco_setup,antenna,$(eco_files)))
+$(eval $(call flow_stage,clock_balance,antenna,$(eco_files) flow/clock_branches.tcl))
+$(eval $(call flow_stage,eco_setup,clock_balance,$(eco_files)))
 $(eval $(call flow_stage,eco_hold,eco_setup,$(eco_files)))
 $(eval $(call flow_stage,eco_scan,eco_hold,$(eco_files)))
 $(eval $(call flow_stage,final,eco_scan))
