@@ -122,10 +122,15 @@ if {$eco_repair eq "setup"} {
 } elseif {$eco_repair eq "clock"} {
   # Each branch gets the whole of its deficit at once, as a chain of clock
   # buffers ahead of its gate, since the new cells' wires are not known
-  # before routing.
+  # before routing. Each buffer counts a sixth over its nominal delay, as it
+  # runs in place, because a chain that overshot on run r10 raised the
+  # slowest branch by 0.056 ns.
+  set nominal $::env(CLOCK_DELAY_CELLS)
+  set ::env(CLOCK_DELAY_CELLS) [concat {*}[lmap {cell delay} $nominal {list $cell [expr {1.15 * $delay}]}]]
   set means [branch_means $branches $hclk_mux]
   report_branches $means
   puts "eco: [balance_round $means [balance_target $means] clock_balance 1] clock buffers"
+  set ::env(CLOCK_DELAY_CELLS) $nominal
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }

@@ -115,14 +115,15 @@ dict for {clock pins} $latencies {
 #  Trunk and local parts
 # ------------------------------------------------------------------------------
 
-# The trunk part of a register's latency is the late arrival at the clock
-# input of its branch gate, and the local part the rest. Registers behind no
-# branch gate (the hclk tree) are left out of this table.
-proc branch_gate {inst} {
-  for {set level 0} {$level < 6} {incr level} {
+# The trunk part of a register's latency is the late arrival at the output
+# of the tap that feeds it, and the local part the rest: balance buffers,
+# gate, leaf and wires. Registers behind no tap (the hclk tree) are left out
+# of this table.
+proc tap_output {inst} {
+  for {set level 0} {$level < 16} {incr level} {
     set clock_pin ""
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {A CLK}} {
         set clock_pin $iterm
       }
     }
@@ -134,15 +135,15 @@ proc branch_gate {inst} {
       return ""
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
-      return "[$inst getName]/CLK"
+    if {[string match clock_tap_* [$inst getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
     }
   }
   return ""
 }
 
 puts $report ""
-puts $report [format "%-10s %7s %9s %9s %9s %9s %9s %9s" clock gated trunk_min trunk_max local_min local_max \
+puts $report [format "%-10s %7s %9s %9s %9s %9s %9s %9s" clock tapped trunk_min trunk_max local_min local_max \
   "late:trunk" "late:local"]
 set block [ord::get_db_block]
 set gate_arrival [dict create]
@@ -151,9 +152,16 @@ dict for {clock pins} $latencies {
   set local {}
   set latest -1
   dict for {pin times} $pins {
-    set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
-    if {$inst eq "NULL"} continue
-    set gate [branch_gate $inst]
+    # The database holds bus bits of register names escaped.
+    set name [regsub {/[^/]+$} $pin {}]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance $name in the database"
+    }
+    set gate [tap_output $inst]
     if {$gate eq ""} continue
     if {![dict exists $gate_arrival $clock $gate]} {
       set arrival ""
