@@ -16,64 +16,202 @@ foreach net [$block getNets] {
   }
 }
 
-# After the repair the router can find a pin without an access point and stop
-# (DRT-1231). The pin's net loses its wires, any diode against the cell is
-# taken out again, and the router restarts; nets whose diode went stay on the
-# antenna report.
-proc route_around_diodes {round} {
+# ------------------------------------------------------------------------------
+#  Procedures
+# ------------------------------------------------------------------------------
+
+proc find_inst {name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$::block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# sink pins over a ratio, from a check_antennas report
+proc antenna_sinks {report_file} {
+  set file [open $report_file]
+  set sinks {}
+  set pin {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+) \(} $line -> name pin_name]} {
+      set pin [list $name $pin_name]
+    } elseif {[string match *VIOLATED* $line] && [llength $pin] && $pin ni $sinks} {
+      lappend sinks $pin
+    }
+  }
+  close $file
+  return $sinks
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+
+proc boxes_meet {a b margin} {
+  expr {[$a xMax] >= [$b xMin] - $margin && [$a xMin] <= [$b xMax] + $margin
+        && [$a yMax] >= [$b yMin] - $margin && [$a yMin] <= [$b yMax] + $margin}
+}
+
+proc add_nets {inst nets_name with_clocks} {
+  upvar $nets_name nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {!$with_clocks && [$net getSigType] eq "CLOCK"} continue
+    dict set nets [$net getName] $net
+  }
+}
+
+# Where the router finds a pin without an access point (DRT-1231), that
+# pin's net loses its wires and the router starts again.
+proc route_touched {round} {
   for {set attempt 0} {$attempt < 10} {incr attempt} {
-    set command [list detailed_route -output_drc $::build/reports/antenna_drc_$round.rpt \
+    set command [list detailed_route -output_drc $::build/reports/${::stage}_drc_$round.rpt \
                    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
     if {![catch {tee -variable log $command} message]} {
       return
     }
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log]
-    if {![regexp {DRT-1231} $message] || ![llength $found]} {
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin_name]} {
       error $message
     }
-    set name [lindex $found end-1]
-    set pin_name [lindex $found end]
-    set blocked [$::block findInst $name]
-    if {$blocked eq "NULL"} {
-      set blocked [$::block findInst [string map {\\ {}} $name]]
-    }
+    set blocked [find_inst $name]
     if {$blocked eq "NULL"} {
       error "DRT-1231 on $name, which is no instance"
     }
-    # The pin's own net is routed again from scratch.
     set net [[$blocked findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "antenna: wires of [$net getName] removed for $name/$pin_name"
+    puts "antenna: wires of [$net getName] removed for $name/$pin_name"
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-    }
-    set box [$blocked getBBox]
-    set margin [expr {2 * $::dbu}]
-    foreach inst [$::block getInsts] {
-      if {[[$inst getMaster] getName] ne $::env(ANTENNA_DIODE)} continue
-      set diode [$inst getBBox]
-      if {[$diode xMax] >= [$box xMin] - $margin && [$diode xMin] <= [$box xMax] + $margin
-          && [$diode yMax] >= [$box yMin] - $margin && [$diode yMin] <= [$box yMax] + $margin} {
-        puts "antenna: diode [$inst getName] removed beside $name"
-        odb::dbInst_destroy $inst
-      }
     }
   }
   error "detailed routing still stops after ten attempts"
 }
 
-# The decap and fill placed before routing make room for the diodes. Fill
-# goes back in the final stage, since cells placed among routed wires here
-# left pins without an access point (DRT-1231).
-remove_fillers
-set round 0
-while {[check_antennas] > 0 && $round < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas $::env(ANTENNA_DIODE)
-  global_connect
-  route_around_diodes $round
-  incr round
+proc router_markers {round} {
+  set file [open $::build/reports/${::stage}_drc_$round.rpt]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
 }
 
-check_antennas -report_file $build/reports/antenna.rpt
+# ------------------------------------------------------------------------------
+#  Repair rounds
+# ------------------------------------------------------------------------------
+
+# Fill goes back in the final stage, since cells placed among routed wires
+# here left pins without an access point (DRT-1231).
+remove_fillers
+
+set summary [open $build/reports/${stage}_rounds.rpt w]
+puts $summary [format "%-6s %6s %7s %7s %8s %8s" round nets diodes decap rerouted markers]
+set clearance [expr {round($::env(ANTENNA_CLEARANCE) * $dbu)}]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set round 0
+while {[check_antennas -report_file $build/reports/${stage}_$round.rpt] > 0 && $round < $::env(ANTENNA_ROUNDS)} {
+  set violations [ant::antenna_violation_count]
+
+  # Decap beside each sink over the ratio makes room for its diodes. An SRAM
+  # input counts from its pin, and its room lies past the halo, where the
+  # rows begin.
+  set sink_boxes {}
+  foreach sink [antenna_sinks $build/reports/${stage}_$round.rpt] {
+    lassign $sink name pin_name
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+      error "antenna report names $name, which is no instance"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend sink_boxes [list [[$inst findITerm $pin_name] getBBox] [expr {$clearance + $halo}]]
+    } else {
+      lappend sink_boxes [list [$inst getBBox] $clearance]
+    }
+  }
+  set decap 0
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} continue
+    foreach sink_box $sink_boxes {
+      lassign $sink_box box margin
+      if {[boxes_meet [$inst getBBox] $box $margin]} {
+        odb::dbInst_destroy $inst
+        incr decap
+        break
+      }
+    }
+  }
+
+  set wired [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set wired [$net getName] [net_pins $net]
+    }
+  }
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+
+  # On a routed block the repair inserts diodes only, and no jumper (a layer
+  # change near the sink) as it does on global routes.
+  global_route -start_incremental
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_ROUTE_MARGIN)
+  global_connect
+  check_placement -verbose
+
+  # Every net whose pins changed is routed again, and so is every signal net
+  # on a cell that abuts a new or moved one, whose pin access the new cell
+  # can take. A clock net keeps its wires unless a diode joins it, so that
+  # the tree changes no more than it must. A clock pin that loses its access
+  # point is caught by the retry in route_touched.
+  set touched [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $wired $name] && [dict get $wired $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set moved_boxes {}
+  set diodes 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
+    if {![dict exists $placed $name]} {
+      incr diodes
+    }
+    lappend moved_boxes [$inst getBBox]
+    add_nets $inst touched 1
+  }
+  set margin [expr {1 * $dbu}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach box $moved_boxes {
+      if {[boxes_meet [$inst getBBox] $box $margin]} {
+        add_nets $inst touched 0
+        break
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "antenna: round $round, $violations nets, $diodes diodes, $decap decap cells out, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  route_touched $round
+
+  puts $summary [format "%-6d %6d %7d %7d %8d %8d" $round $violations $diodes $decap [dict size $touched] [router_markers $round]]
+  flush $summary
+  incr round
+}
+puts $summary "\n[ant::antenna_violation_count] nets over the ratio after $round rounds"
+close $summary
+
+check_antennas -report_file $build/reports/$stage.rpt
 check_placement -verbose
 check_supplies 1
 save_stage

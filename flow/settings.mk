@@ -107,10 +107,14 @@ export ANTENNA_DIODE        = sky130_fd_sc_hd__diode_2
 # repair at global route: rounds, and the share (percent) kept under the limit
 export ANTENNA_ITERATIONS   = 8
 export ANTENNA_MARGIN       = 50
-# Rounds of repair and rerouting on the routed block. Rerouting there left
-# hundreds of markers that it did not mend, so no round runs for now and the
-# stage only reports.
+# Repair on the routed block: most rounds, the share (percent) kept under the
+# limit, and the decap taken out (um) around each sink over the limit. Three
+# rounds cleared every antenna net of run r12 with no router marker, but left
+# 14 clock tap nets open, which the sign-off's parasitics check found, so no
+# round runs until the cause is found and the stage only reports.
 export ANTENNA_ROUNDS       = 0
+export ANTENNA_ROUTE_MARGIN = 10
+export ANTENNA_CLEARANCE    = 3
 export FILL_CELLS           = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 export FINAL_FILL_CELLS     = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 # clusters of the hclk tree
