@@ -24,4 +24,8 @@ r08   f78aa6c   routed, signed off    -0.347  -        -0.858   0         0     
 r09   f9fa002   routed, signed off    -0.521  -        0.051    0         0      906,227 um2     r09_clock_tree_and_repairs
 r10   e1c9654   routed, signed off,   -0.344  -        0.085    0         0      916,052 um2     r10_signoff
                 ECO passes
+r11   320fde4   trunk table, trial    -       -        -        -         -      -               r11_trunk,
+                trees, slew and                                                                r11_electrical
+                antenna analysis
+r12   98f3ad4   routed, signed off    -0.330  -        0.016    0         0      935,275 um2     r12_signoff
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

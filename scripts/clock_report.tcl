@@ -169,8 +169,8 @@ dict for {clock pins} $latencies {
       set paths [$vertex path_iterator rise max]
       while {[$paths has_next]} {
         set path [$paths next]
-        if {[regexp {\(clock prop} [$path tag]]} {
-          set arrival [expr {[$path arrival] - [[sta::find_clock clk_smp] time rise]}]
+        if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> tap_clock]} {
+          set arrival [expr {[$path arrival] - [[sta::find_clock $tap_clock] time rise]}]
         }
       }
       $paths finish

@@ -19,24 +19,25 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 clk_smp per block | 2,048 | r10, bench workload run, `FIGURE block_cycles` |
-| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r10, `make check-loop` |
-| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r10, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.1% and 98.2% | r10 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r10 |
-| Setup at ss_100C_1v60, routed | no negative slack | -0.344 ns (1 endpoint) | r10 |
-| Hold, removal in every mode and corner | no negative slack | +0.085 ns worst (ff) | r10 |
-| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 4.423 ns, 4.428 ns (2.529 ns at tt) | r10, clock reports |
-| Skew within a domain, across crossings | 0.6 ns | 0.642 ns within clk_blk at ss, 0.372 ns across; 0.394 ns at tt | r10, clock reports |
-| Clock-pin slew at tt | 150 ps | no pin over | r10 |
-| Slew and load limits | none over | 935 pins over slew and 3 over load at ss | r10 |
-| Static IR drop | 3% per rail | 0.05% at 137.6 mW (estimate: SRAMs at 6 mW each) | r10 |
-| Outline | 5:1 at 45% starting utilization | 5.000:1, 44.94% | r10, floorplan check |
-| Signal layers | met1 to met4 | met1 to met4 | r10, floorplan check |
-| Scan | eight chains, hclk alone | 7 x 1,491 to 1,497 flops and 195 hclk flops, shift simulated | r10 |
-| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes); LVS clean | r10 |
-| RTL against final netlist | equal | equal (542 of 32,709 points on random cycles) | r10 |
-| Antennas | none | 59 nets over | r10 |
+| Throughput | 2,048 clk_smp per block | 2,048 | r12, bench workload run, `FIGURE block_cycles` |
+| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r12, `make check-loop` |
+| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r12, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r12) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r12 |
+| Setup at ss_100C_1v60, routed | no negative slack | -0.330 ns (5 endpoints) | r12 |
+| Hold, removal in every mode and corner | no negative slack | +0.016 ns worst | r12 |
+| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 4.219 ns clk_smp, 4.185 ns clk_blk, 3.972 ns clk_eq (2.445 ns at tt) | r12, clock reports |
+| Skew within a domain, across crossings | 0.6 ns | 0.629 ns in clk_blk and 0.663 ns in scan mode at ss, 0.304 ns across; 0.416 ns at tt | r12, clock and crossing skew reports |
+| Clock-pin slew at tt | 150 ps | no pin over | r12 |
+| Slew and load limits | none over | 936 pins over slew and 1 over load at ss, 48 and 34 pins over slew at tt and ff | r12 |
+| Static IR drop | 3% per rail | 0.05% at 145.4 mW (estimate: SRAMs at 6 mW each) | r12 |
+| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.93% | r12, floorplan check |
+| Signal layers | met1 to met4 | met1 to met4 | r12, floorplan check |
+| Scan | eight chains, hclk alone | 6 x 1,499 and 1 x 1,494 flops and 195 hclk flops, shift simulated with no SRAM selected | r12 |
+| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r12, `make gate-phase` |
+| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r12 |
+| RTL against final netlist | equal | equal (561 of 32,737 points on random cycles) | r12 |
+| Antennas | none | 56 nets over, none into an SRAM | r12 |
 | Cells | about 36,000 planned | 89,886 after flat synthesis (corrected, specification 15.3) | r01 |
 | Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
@@ -72,11 +73,14 @@ CI gives no slack figure, and each part leaves its log in build/ci/logs.
 
 `make signoff` (hours, outside CI) builds the block from synthesis to GDS,
 runs the whole `signoff` command and then the project's own checks:
-insertion delay and skew for each mode and corner, the floorplan and scan
-targets on the final layout, the regeneration loop, four-state reset
-simulations of the synthesized and final netlists and a shift through every
-scan chain. `make handoff` writes the GDS, abstract LEF, netlist, Liberty
-and SPEF per corner and the SDC of both modes.
+insertion delay and skew for each mode and corner split into trunk and local
+parts, the skew across every crossing of the three sample clocks, the
+floorplan and scan targets on the final layout, the regeneration loop,
+four-state reset and clock-phase simulations of the synthesized and final
+netlists and a shift through every scan chain with no SRAM selected. `make
+handoff` writes the GDS, abstract LEF, netlist, Liberty for both modes and
+SPEF at each corner, standalone SDC of both modes and the crossing skew
+report, and reads every view back.
 
 ## Layout of the repository
 
@@ -95,18 +99,27 @@ and SPEF per corner and the SDC of both modes.
 
 ## Status
 
+The RTL is frozen at commit 6c3dc4e (specification, section 1).
+
 Closed: the specification, interface, review and integration documents; the
-reference model and its vectors; the RTL at E = 8, which is ready to freeze;
-the testbench (bit-exact against the model, block period 2,048), coverage and
-mutants above their bars; constraints of both modes; the flow from synthesis
-through scan stitching, clock trunk and tree, repair, routing and GDS; hold
+reference model and its vectors; the RTL at E = 8; the testbench
+(bit-exact against the model, block period 2,048), coverage and mutants
+above their bars; constraints of both modes; the flow from synthesis through
+scan stitching, band clock trunks and tree, repair, routing and GDS; hold
 and removal in both modes; clock-pin slew; the rtl comparison; routing with
 no router marker; equivalence, structure, crossings, gate simulation, power,
-IR drop, DRC and LVS passing in sign-off.
+IR drop, DRC and LVS passing in sign-off; the crossing skew report; the
+phase of the divided clocks after reset; the scan shift with every SRAM
+deselected; the hand-off views and their read-back; CI in about 11 minutes.
 
-Open (signoff/pending gives each figure): insertion delay at ss in every
-domain and skew in clk_blk at ss; one setup endpoint at ss; slew and load on
-routed nets; 59 antenna nets. The ECO passes (flow/eco.tcl, `make eco`) route
-clean and take the slew misses from 938 to 339 and setup from -0.344 to
--0.272 ns, but the final stage's filler placement on their result did not
-finish, so they stand outside the chain (run r10).
+Open (signoff/pending gives each figure, run r12): insertion delay at ss for
+clk_smp and clk_blk and skew in clk_blk and scan mode at ss, with the trunk
+1.1 to 1.6 ns over its budget; setup on 5 endpoints at ss (-0.330 ns, the
+sequencer's block counter); slew on 936 pins and load on 1 pin at ss, most
+on nets loaded by antenna diodes; 56 antenna nets. The routed-block antenna
+repair clears every antenna net but left 14 clock nets open, and the clock
+balance and ECO repair passes stopped on that result with DRT-0206, so run
+r12's final stage reads detailed routing and none of those passes took part
+(runs/r12_signoff.rst). Run r12 was built stage by stage in a working
+checkout, not by one `make signoff` from a clean clone, and no release has
+been cut.
