@@ -12,12 +12,16 @@ nothing off. Four pieces were run, each at 4 threads:
 - Timing of run r10's final database (sign-off's own SPEF) and of its ECO
   setup pass (eco_setup.odb, extracted afresh with flow/extract.tcl at tt and
   ff, the pass's own SPEF at ss), with the functional constraints, the cell
-  Liberty of each corner and the flow's SRAM views. Every pin over its slew
-  or capacitance limit was traced to its net, driver and loads.
-- The antenna stage (flow/antenna.tcl) on a copy of run r10's
-  detail_route.odb, run directly as
-  ``FLOW_BUILD=build/elec_dev FLOW_INPUT=detail_route FLOW_STAGE=antenna
-  openroad -threads 4 -exit flow/antenna.tcl``.
+  Liberty of each corner and the flow's SRAM views. A script of the run
+  traced every pin over its slew or capacitance limit to its net, driver
+  and loads. It is not part of the repository.
+- The antenna stage on a copy of run r10's detail_route.odb, run directly:
+
+  .. code-block:: text
+
+     FLOW_BUILD=build/elec_dev FLOW_VIEWS=build/elec_dev/views FLOW_INPUT=detail_route \
+     FLOW_STAGE=antenna openroad -no_init -no_splash -threads 4 -exit flow/antenna.tcl
+
 - The repair and detailed placement stages on a copy of run r10's
   stitch.odb, with the SRAM output buffers of flow/sram_buffers.tcl.
 - Global routing, detailed routing and the antenna stage on a copy of run
@@ -90,7 +94,7 @@ from later repair. The figures of run r10's repair stage and of the same
 stage with the buffers are compared below.
 
 ==========================================  ==========  ===============
-Figure                                      r10         with buffers
+Repair stage                                r10         with buffers
 ==========================================  ==========  ===============
 SRAM outputs buffered at the pin            0           164 of 248
 capacitance misses found by repair_design   112         12
@@ -115,19 +119,15 @@ Each input pin of the SRAM LEF copies now carries the gate area that it
 drives inside the macro, traced through the macro's netlist in the PDK
 (libs.ref/sky130_sram_macros/spice). The three macros agree.
 
-===========================================  ================================  =========
-Pins                                         Gate inside the macro             Area um2
-===========================================  ================================  =========
-din0, addr0, addr1, wmask0, csb0, csb1,      D input of
-web0                                         sky130_fd_bd_sram__openram_dff,   0.600
-                                             nfet 1 x 0.15, pfet 3 x 0.15 um
-clk0, clk1                                   pinv_6, first stage of            0.222
-                                             pdriver_1, pfet 1.12 x 0.15,
-                                             nfet 0.36 x 0.15 um
-===========================================  ================================  =========
+============================================  =====================================  ==================================  ========
+Pins                                          Gate inside the macro                  Devices, W x L um                   Area um2
+============================================  =====================================  ==================================  ========
+din0, addr0, addr1, wmask0, csb0, csb1, web0  D of sky130_fd_bd_sram__openram_dff    nfet 1 x 0.15, pfet 3 x 0.15        0.600
+clk0, clk1                                    A of pinv_6, first stage of pdriver_1  pfet 1.12 x 0.15, nfet 0.36 x 0.15  0.222
+============================================  =====================================  ==================================  ========
 
 No input pin reaches a diffusion. The assumed 0.06 um2 was ten times too
-small, so nets into SRAM inputs read ten times their true ratio. On run
+small, so nets into SRAM inputs read up to ten times their true ratio. On run
 r10's detail_route.odb check_antennas finds 59 nets with 0.06 um2 (9 of them
 into SRAM inputs) and 50 with the traced areas (none into SRAM inputs).
 
@@ -174,15 +174,31 @@ trunk in the same way.
 
 With the routed block now repaired, the repair at global route is lighter:
 3 rounds with a 20% margin (ANTENNA_ITERATIONS, ANTENNA_MARGIN), against 8
-rounds with 50%. On run r10's scan_hold.odb it compares as follows.
+rounds with 50%. Global routing, detailed routing and the antenna stage were
+run with it from run r10's scan_hold.odb. The table compares that chain with
+run r10's route followed by the same antenna stage (section 4.2). Run r10's
+global route counted the SRAM inputs at 0.06 um2, and its count after
+detailed routing is taken again with the traced areas.
 
-==========================================  ==========  ==========
-Figure                                      8 / 50%     3 / 20%
-==========================================  ==========  ==========
-diodes placed at global route               9,870       2,543
-nets over the ratio at global route         2           7
-setup at global route, ss, ns               -0.389      -0.124
-==========================================  ==========  ==========
+=============================================  ==============  ==============
+Figure                                         8 rounds, 50%   3 rounds, 20%
+=============================================  ==============  ==============
+diodes placed at global route                  9,870           2,543
+nets over the ratio at global route            2               7
+setup at global route, ss, ns                  -0.389          -0.124
+nets over the ratio after detailed routing     50              74
+antenna stage: rounds, diodes added            2, 85           3, 162
+antenna stage: nets over, router markers       0, 0            0, 0
+antenna stage time at 4 threads, s             2,225           2,514
+pins over slew at ss, tt, ff                   914, 157, 46    303, 0, 0
+pins over capacitance at ss, tt, ff            3, 1, 1         0, 0, 0
+worst slew at ss, ns                           1.892           1.167
+setup at ss after the antenna stage, ns        -0.429          -0.364
+=============================================  ==============  ==============
+
+Detailed routing took 3,914 s at 4 threads and converged with no marker.
+The 303 pins left at ss lie on 76 nets (classes A 60, B 84, C 50, D 72 and
+G 37 pins), for the ECO setup pass that follows in the chain.
 
 6 Open
 ======
@@ -192,14 +208,22 @@ setup at global route, ss, ns               -0.389      -0.124
   resize them. Neither was run.
 - The ECO passes reroute about a thousand nets, and run r10's setup pass
   left 60 nets over the antenna ratio after it, which no later stage
-  repairs. The antenna stage names its reports after the stage, so it can
-  run again as a stage after the ECO passes.
+  repairs. The antenna stage names its reports after the stage, so that it
+  can run again as a stage after the ECO passes.
+- Incremental routing re-lays trunk wires that it was not asked to touch
+  (section 4.2), in the antenna stage and in the ECO passes alike. Setup at
+  ss moved by up to 0.085 ns from it.
 - The repair stage's content stamp in flow/flow.mk now lists
   flow/sram_buffers.tcl.
-- The SRAM buffers are kept from repair (dont_touch), so every later
-  global_connect warns once for each (ODB-0383) after connecting the rest.
-- The whole chain with the SRAM buffers, the ECO passes on the new
-  antenna result and sign-off were not run.
+- The SRAM output buffers are kept from repair (dont_touch), so that every
+  later global_connect warns once for each (ODB-0383).
+- The comment over the repair at global route in flow/global_route.tcl
+  still says that no repair after detailed routing converges.
+- Not run: the chain from placement with the SRAM output buffers through
+  routing (their effect on routed loads rests on placement estimates), the
+  ECO passes on the new antenna results, and sign-off. Sign-off's antenna
+  check reads the SRAM gate areas from the LEF copies in the final
+  database, so it will count 0.600 and 0.222 um2 from the next run on.
 
 7 Outcome in run r12
 ====================
