@@ -30,7 +30,11 @@ asynchronous to the other three, serves the AHB-Lite registers.
 The RTL is frozen at commit 6c3dc4e, which registers the estimator's tap
 select a cycle ahead (the run r10 slack report) and deselects the SRAMs during
 scan shift (the run r10 shift simulation). A later RTL change must cite the
-report, review finding or failing test that calls for it.
+report, review finding or failing test that calls for it. One has followed:
+the sequencer holds the block count's increment ready in a register of its
+own, so that the start decision only enables the count (the run r12 setup
+report: the count compare into the 16-bit increment missed by 0.330 ns at ss
+on five endpoints).
 
 2 Figures
 =========

@@ -386,6 +386,7 @@ module fde_sequencer
   logic        next_slot;
   logic        current;
   logic        start;
+  logic [15:0] blocks_next;
 
   for (genvar i = 0; i < 2; i++) begin : g_counter
     assign advance[i] = count[i] != 12'(END) && !(count[i] == 12'(WEIGHTING_1 - 1) && !(drained && phase == 2'd3));
@@ -405,19 +406,25 @@ module fde_sequencer
   // block's counter reads one less than at S.
   assign start = phase == 2'd3 && block_ready[next_slot] && count[!next_slot] >= 12'(BLOCK_PERIOD - 1);
 
+  // The block count's increment is held ready in blocks_next, which always
+  // reads blocks_started + 1, so that start only enables the two registers
+  // and no carry chain follows the start decision (run r12 sign-off: the
+  // count compare into the increment missed setup by 0.330 ns at ss).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_slot      <= 1'b0;
       current        <= 1'b1;
       block_taken    <= 2'b00;
       blocks_started <= 16'd0;
+      blocks_next    <= 16'd1;
     end else begin
       block_taken <= 2'b00;
       if (start) begin
         next_slot                <= !next_slot;
         current                  <= next_slot;
         block_taken[next_slot]   <= 1'b1;
-        blocks_started           <= blocks_started + 16'd1;
+        blocks_started           <= blocks_next;
+        blocks_next              <= blocks_next + 16'd1;
       end
     end
   end
@@ -676,6 +683,8 @@ module fde_sequencer
         counter_free : assert (count[next_slot] == 12'(END))
           else $error("block started on a counter that has not finished");
       end
+      count_ready : assert (blocks_next == blocks_started + 16'd1)
+        else $error("block count increment out of step with the count");
       if (sweep_start) begin
         sweep_alone : assert (!slicer_busy)
           else $error("sweep started while the slicer was busy");

@@ -99,7 +99,8 @@ report, and reads every view back.
 
 ## Status
 
-The RTL is frozen at commit 6c3dc4e (specification, section 1).
+The RTL is frozen at commit 6c3dc4e, with one later change that the run r12
+setup report called for (specification, section 1).
 
 Closed: the specification, interface, review and integration documents; the
 reference model and its vectors; the RTL at E = 8; the testbench
