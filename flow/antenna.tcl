@@ -3,6 +3,8 @@
 # ==============================================================================
 
 source flow/stage.tcl
+source flow/reroute.tcl
+set reroute_tag antenna
 
 set_routing_layers -signal [join $::env(SIGNAL_LAYERS) -] -clock [join $::env(CLOCK_LAYERS) -]
 
@@ -19,16 +21,6 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 #  Procedures
 # ------------------------------------------------------------------------------
-
-proc find_inst {name} {
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set inst [$::block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  return NULL
-}
 
 # sink pins over a ratio, from a check_antennas report
 proc antenna_sinks {report_file} {
@@ -67,38 +59,6 @@ proc add_nets {inst nets_name with_clocks} {
   }
 }
 
-# Where the router finds a pin without an access point (DRT-1231), that
-# pin's net loses its wires and the router starts again.
-proc route_touched {round} {
-  for {set attempt 0} {$attempt < 10} {incr attempt} {
-    set command [list detailed_route -output_drc $::build/reports/${::stage}_drc_$round.rpt \
-                   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
-    if {![catch {tee -variable log $command} message]} {
-      return
-    }
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin_name]} {
-      error $message
-    }
-    set blocked [find_inst $name]
-    if {$blocked eq "NULL"} {
-      error "DRT-1231 on $name, which is no instance"
-    }
-    set net [[$blocked findITerm $pin_name] getNet]
-    puts "antenna: wires of [$net getName] removed for $name/$pin_name"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  error "detailed routing still stops after ten attempts"
-}
-
-proc router_markers {round} {
-  set file [open $::build/reports/${::stage}_drc_$round.rpt]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
-
 # ------------------------------------------------------------------------------
 #  Repair rounds
 # ------------------------------------------------------------------------------
@@ -108,7 +68,7 @@ proc router_markers {round} {
 remove_fillers
 
 set summary [open $build/reports/${stage}_rounds.rpt w]
-puts $summary [format "%-6s %6s %7s %7s %8s %8s" round nets diodes decap rerouted markers]
+puts $summary [format "%-6s %6s %7s %7s %8s %6s %8s" round nets diodes decap rerouted opened markers]
 set clearance [expr {round($::env(ANTENNA_CLEARANCE) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set round 0
@@ -203,11 +163,13 @@ while {[check_antennas -report_file $build/reports/${stage}_$round.rpt] > 0 && $
   puts "antenna: round $round, $violations nets, $diodes diodes, $decap decap cells out, [dict size $touched] nets routed again"
   global_route -end_incremental
   route_touched $round
+  set reopened [close_open_nets $round]
 
-  puts $summary [format "%-6d %6d %7d %7d %8d %8d" $round $violations $diodes $decap [dict size $touched] [router_markers $round]]
+  puts $summary [format "%-6d %6d %7d %7d %8d %6d %8d" $round $violations $diodes $decap [dict size $touched] $reopened [router_markers]]
   flush $summary
   incr round
 }
+
 puts $summary "\n[ant::antenna_violation_count] nets over the ratio after $round rounds"
 close $summary
 

@@ -10,6 +10,8 @@
 set ::env(FLOW_SDC) constraints/$eco_mode.sdc
 set stage_corners [list $eco_corner]
 source flow/stage.tcl
+source flow/reroute.tcl
+set reroute_tag eco
 
 set_dont_use $::env(DONT_USE)
 
@@ -259,34 +261,9 @@ foreach net $touched {
 puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental
 
-# Where the router still finds a pin without an access point, that pin's net
-# loses its wires and the router starts again.
-for {set attempt 0} {$attempt < 10} {incr attempt} {
-  set command [list detailed_route -output_drc $build/reports/${stage}_drc.rpt \
-                 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
-  if {![catch {tee -variable log $command} message]} break
-  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin_name]} {
-    error $message
-  }
-  # The router prints escaped names, and the database holds some of them
-  # escaped and some not.
-  set blocked [$block findInst $name]
-  if {$blocked eq "NULL"} {
-    set blocked [$block findInst [string map {\\ {}} $name]]
-  }
-  if {$blocked eq "NULL"} {
-    error "DRT-1231 on $name, which is no instance"
-  }
-  set net [[$blocked findITerm $pin_name] getNet]
-  puts "eco: wires of [$net getName] removed for $name/$pin_name"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend touched $net
-}
-if {$attempt == 10} {
-  error "detailed routing still stops after ten attempts"
-}
+route_touched eco
+# Nets that the router left open are routed again whole (flow/reroute.tcl).
+set reopened [close_open_nets 0]
 global_connect
 check_supplies 1
 check_antennas -report_file $build/reports/${stage}_antenna.rpt
@@ -296,5 +273,5 @@ save_stage
 extract $build/$stage.odb
 lassign [violations] slack electrical
 puts $report [format "%-8s %-10s %10s %12d" after $eco_repair [sta::format_time $slack 3] $electrical]
-puts $report "\n[llength $changed] new or resized cells, [llength $touched] nets routed again"
+puts $report "\n[llength $changed] new or resized cells, [llength $touched] nets routed again, $reopened open nets routed again whole"
 close $report

@@ -143,12 +143,12 @@ $(eval $(call flow_stage,hold_repair,clock_repair,flow/tree_rc.tcl))
 $(eval $(call flow_stage,scan_hold,hold_repair,flow/tree_rc.tcl constraints/scan.sdc))
 $(eval $(call flow_stage,global_route,scan_hold,flow/tree_rc.tcl))
 $(eval $(call flow_stage,detail_route,global_route))
-$(eval $(call flow_stage,antenna,detail_route))
+$(eval $(call flow_stage,antenna,detail_route,flow/reroute.tcl flow/extract.tcl flow/extraction.tcl))
 
 # ECO passes on the routed block, one mode and corner each, ahead of the
 # final stage. The clock branches are balanced first on extracted wires, so
 # that the hold passes see the final tree.
-eco_files = flow/eco.tcl flow/extract.tcl flow/extraction.tcl constraints/func.sdc constraints/scan.sdc
+eco_files = flow/eco.tcl flow/reroute.tcl flow/extract.tcl flow/extraction.tcl constraints/func.sdc constraints/scan.sdc
 $(eval $(call flow_stage,clock_balance,antenna,$(eco_files) flow/clock_branches.tcl))
 $(eval $(call flow_stage,eco_setup,clock_balance,$(eco_files)))
 $(eval $(call flow_stage,eco_hold,eco_setup,$(eco_files)))

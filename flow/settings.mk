@@ -108,11 +108,11 @@ export ANTENNA_DIODE        = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS   = 8
 export ANTENNA_MARGIN       = 50
 # Repair on the routed block: most rounds, the share (percent) kept under the
-# limit, and the decap taken out (um) around each sink over the limit. Three
-# rounds cleared every antenna net of run r12 with no router marker, but left
-# 14 clock tap nets open, which the sign-off's parasitics check found, so no
-# round runs until the cause is found and the stage only reports.
-export ANTENNA_ROUNDS       = 0
+# limit, and the decap taken out (um) around each sink over the limit. In run
+# r12 three rounds cleared every antenna net but left 14 clock tap nets open
+# without a router marker; each round is now followed by the connectivity
+# check of flow/reroute.tcl, which routes open nets again whole.
+export ANTENNA_ROUNDS       = 5
 export ANTENNA_ROUTE_MARGIN = 10
 export ANTENNA_CLEARANCE    = 3
 export FILL_CELLS           = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

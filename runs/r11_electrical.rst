@@ -210,9 +210,12 @@ G 37 pins), for the ECO setup pass that follows in the chain.
   left 60 nets over the antenna ratio after it, which no later stage
   repairs. The antenna stage names its reports after the stage, so that it
   can run again as a stage after the ECO passes.
-- Incremental routing re-lays trunk wires that it was not asked to touch
-  (section 4.2), in the antenna stage and in the ECO passes alike. Setup at
-  ss moved by up to 0.085 ns from it.
+- The ECO passes route incrementally as the antenna stage does, and leave
+  clock nets open in the same way (section 7): run r10's setup pass left 7,
+  among them clock_north_west_net and clock_south_west_net, so its slack
+  (-0.272 ns) was read with parts of the tree cut off. They need the same
+  check and rerouting, which they now share with the antenna stage in
+  flow/reroute.tcl.
 - The repair stage's content stamp in flow/flow.mk now lists
   flow/sram_buffers.tcl.
 - The SRAM output buffers are kept from repair (dont_touch), so that every
@@ -225,13 +228,37 @@ G 37 pins), for the ECO setup pass that follows in the chain.
   check reads the SRAM gate areas from the LEF copies in the final
   database, so it will count 0.600 and 0.222 um2 from the next run on.
 
-7 Outcome in run r12
-====================
+7 Open clock nets after incremental routing
+===========================================
 
 In run r12 three rounds of the routed-block repair cleared all 56 antenna
 nets with no router marker, but the sign-off's parasitics check then found
 14 tap driver nets of the clock tree open, whole after detailed routing and
-broken after the rounds (runs/r12_signoff.rst, section 3). The rounds are
-therefore off (ANTENNA_ROUNDS = 0) and the stage only reports, and the
-repair at global route stays at 8 rounds with a 50% margin, since the lighter
-setting of section 5 relies on the rounds.
+broken after the rounds (runs/r12_signoff.rst, section 3), and the rounds
+were turned off. The same happens on run r10's database, and the router
+causes it, not the repair. Detailed routing of run r10's detail_route.odb
+with one net to route (the net of the pin without an access point) left
+clock nets open without a marker, more of them with the trunk's rule kept.
+The counts below come from the extracted SPEF, as nets whose resistors do
+not join all their pins.
+
+=================================================  ==========  ================
+Case                                               Open nets   After rerouting
+=================================================  ==========  ================
+one net routed, trunk rule dropped                 4           0
+one net routed, trunk rule kept                    74          not tried
+run r10's ECO setup pass                           7           not tried
+antenna round 0 on run r10's route                 6           0
+antenna round 0 in the chain of section 5          4           0
+=================================================  ==========  ================
+
+Every open net is a trunk or tap net of the clock tree. The antenna stage
+now checks after each round: a copy of the block is extracted in a session
+of its own, and each open net, or net with pins and no wire, loses its
+wires and is routed again whole, at most three times before the stage
+stops with an error. One rerouting closed them all in every round run. With
+that check ANTENNA_ROUNDS is 5 again. The check and the rerouting are in
+flow/reroute.tcl, which the ECO passes (clock balance, setup, hold, scan
+hold) run after their own routing too. The repair at global route stays at 8
+rounds with a 50% margin, as in run r12, since the lighter setting of
+section 5 has not been through a run with the rounds on.

@@ -1,0 +1,175 @@
+# ==============================================================================
+#  reroute.tcl  Incremental detailed routing and its connectivity check
+# ==============================================================================
+
+# Sourced by the stages that route a routed block again (antenna and the ECO
+# passes) after flow/stage.tcl. Each caller sets reroute_tag, the word that
+# starts its log lines.
+
+proc find_inst {name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$::block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# Where the router finds a pin without an access point (DRT-1231), that
+# pin's net loses its wires and the router starts again.
+proc route_touched {tag} {
+  set ::route_report $::build/reports/${::stage}_drc_$tag.rpt
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
+    set command [list detailed_route -output_drc $::route_report \
+                   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+    if {![catch {tee -variable log $command} message]} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin_name]} {
+      error $message
+    }
+    set blocked [find_inst $name]
+    if {$blocked eq "NULL"} {
+      error "DRT-1231 on $name, which is no instance"
+    }
+    set net [[$blocked findITerm $pin_name] getNet]
+    puts "$::reroute_tag: wires of [$net getName] removed for $name/$pin_name"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "detailed routing still stops after ten attempts"
+}
+
+# markers left by the last routing
+proc router_markers {} {
+  set file [open $::route_report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Nets whose extracted resistors do not join all their pins, from a SPEF
+proc spef_open_nets {spef_file} {
+  set file [open $spef_file]
+  set names [dict create]
+  set opened {}
+  set section {}
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {![llength $words]} continue
+    set key [lindex $words 0]
+    switch -- $key {
+      *NAME_MAP { set section map; continue }
+      *PORTS { set section ports; continue }
+      *D_NET {
+        set section net
+        set net [lindex $words 1]
+        set pins {}
+        array unset parent
+        continue
+      }
+      *CONN { set section conn; continue }
+      *CAP { set section cap; continue }
+      *RES { set section res; continue }
+      *END {
+        set roots {}
+        foreach pin $pins {
+          set node $pin
+          while {[info exists parent($node)] && $parent($node) ne $node} {
+            set node $parent($node)
+          }
+          lappend roots $node
+        }
+        if {[llength [lsort -unique $roots]] > 1} {
+          lappend opened [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+        }
+        set section {}
+        continue
+      }
+    }
+    switch -- $section {
+      map {
+        dict set names $key [lindex $words 1]
+      }
+      conn {
+        if {$key in {*I *P}} {
+          lappend pins [lindex $words 1]
+        }
+      }
+      res {
+        lassign $words id a b
+        foreach node [list $a $b] {
+          if {![info exists parent($node)]} {
+            set parent($node) $node
+          }
+        }
+        set root_a $a
+        while {$parent($root_a) ne $root_a} { set root_a $parent($root_a) }
+        set root_b $b
+        while {$parent($root_b) ne $root_b} { set root_b $parent($root_b) }
+        if {$root_a ne $root_b} {
+          set parent($root_a) $root_b
+        }
+      }
+    }
+  }
+  close $file
+  return $opened
+}
+
+# Nets that the router left open, and nets with pins but no wire at all.
+# Extraction splits wires, so it runs on a copy in a session of its own.
+proc open_nets {} {
+  set copy $::build/${::stage}_check
+  write_db $copy.odb
+  exec env EXTRACT_DB=$copy.odb EXTRACT_CORNER=$::env(TIMING_CORNER) EXTRACT_SPEF=$copy.spef \
+    openroad -no_init -no_splash -exit flow/extract.tcl > $::build/logs/${::stage}_extract.log 2>@1
+  set nets [dict create]
+  foreach name [spef_open_nets $copy.spef] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "extraction names net $name, which is not in the block"
+    }
+    dict set nets [$net getName] $net
+  }
+  file delete $copy.odb $copy.spef
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# The incremental router can leave nets open that it was not asked to route,
+# mostly trunk and tap nets of the clock tree (four to seven after a round on
+# run r10's database, and as many after its ECO setup pass), while it reports
+# no marker. Each open net loses its wires and is routed again whole.
+proc close_open_nets {round} {
+  set attempt 0
+  set reopened 0
+  while {[dict size [set opened [open_nets]]]} {
+    puts "$::reroute_tag: pass $round, open nets [dict keys $opened]"
+    if {$attempt == 3} {
+      error "[dict size $opened] nets still open after rerouting, such as [lrange [dict keys $opened] 0 4]"
+    }
+    global_route -start_incremental
+    dict for {name net} $opened {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    route_touched ${round}_open_$attempt
+    incr reopened [dict size $opened]
+    incr attempt
+  }
+  return $reopened
+}
+
