@@ -86,8 +86,13 @@ crossing_reports = $(foreach mode,func scan,$(foreach corner,$(CHECK_CORNERS),$(
 
 signoff: signoff-command signoff-checks
 
+# A run after a change that moves the main figures writes them into
+# runs/signoff.csv with SIGNOFF_FLAGS=--record; the record check of any other
+# run compares them.
+SIGNOFF_FLAGS ?=
+
 signoff-command: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 signoff-checks: clock-reports crossing-skew check-final check-loop
 	$(MAKE) gate-reset GATE_NETLIST=$(FLOW_BUILD)/synth.v
