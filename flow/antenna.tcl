@@ -155,6 +155,8 @@ while {[check_antennas -report_file $build/reports/${stage}_$round.rpt] > 0 && $
       }
     }
   }
+  # nets whose pins lost their access point in an earlier try of the stage
+  set touched [dict merge $touched [access_nets]]
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

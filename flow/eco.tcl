@@ -253,6 +253,12 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# nets whose pins lost their access point in an earlier try of the stage
+dict for {name net} [access_nets] {
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+}
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -116,15 +116,24 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/stamps/synth.sum
 # ------------------------------------------------------------------------------
 
 # Each stage reads the database of the one before it and writes its own. A
-# third argument names further inputs of the stage.
+# third argument names further inputs of the stage. A stage that routes a
+# routed block again starts once more when the router finds a pin without an
+# access point (flow/reroute.tcl), at most five times.
 define flow_stage
 $(FLOW_BUILD)/stamps/$(1).sum: $(FLOW_BUILD)/$(2).odb FORCE
 	$$(call stamp,$(FLOW_BUILD)/$(2).odb flow/$(1).tcl flow/stage.tcl $(FLOW_SDC) $(flow_views) $(3),$$(foreach name,$$(call stage_settings,$(1),$(3)),$$(name)=$$($$(name))))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1).sum
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	FLOW_INPUT=$(2) FLOW_STAGE=$(1) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) \
-	    -log $(FLOW_BUILD)/logs/$(1).log -exit flow/$(1).tcl
+	@rm -f $(FLOW_BUILD)/$(1)_access_nets.txt
+	@for try in 1 2 3 4 5; do \
+	  echo "stage $(1), try $$$$try"; \
+	  if FLOW_INPUT=$(2) FLOW_STAGE=$(1) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) \
+	      -log $(FLOW_BUILD)/logs/$(1).log -exit flow/$(1).tcl; then exit 0; fi; \
+	  grep -q "^access point retry" $(FLOW_BUILD)/logs/$(1).log || exit 1; \
+	  cp $(FLOW_BUILD)/logs/$(1).log $(FLOW_BUILD)/logs/$(1)_try$$$$try.log; \
+	done; \
+	echo "stage $(1): a pin still has no access point after 5 tries"; exit 1
 endef
 
 $(eval $(call flow_stage,floorplan,synth))

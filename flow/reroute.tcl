@@ -16,30 +16,65 @@ proc find_inst {name} {
   return NULL
 }
 
-# Where the router finds a pin without an access point (DRT-1231), that
-# pin's net loses its wires and the router starts again.
-proc route_touched {tag} {
-  set ::route_report $::build/reports/${::stage}_drc_$tag.rpt
-  for {set attempt 0} {$attempt < 10} {incr attempt} {
-    set command [list detailed_route -output_drc $::route_report \
-                   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
-    if {![catch {tee -variable log $command} message]} {
-      return
-    }
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin_name]} {
-      error $message
-    }
-    set blocked [find_inst $name]
-    if {$blocked eq "NULL"} {
-      error "DRT-1231 on $name, which is no instance"
-    }
-    set net [[$blocked findITerm $pin_name] getNet]
-    puts "$::reroute_tag: wires of [$net getName] removed for $name/$pin_name"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Where the router finds a pin without an access point (DRT-1231), it stops
+# in the middle of its first iteration. Routing again in the same session
+# then starts from what the stopped run left: in the release run's antenna
+# stage the second try began with 4,814 markers and ended at 1,539 (1,301
+# shorts), the count at which the first had stopped. So the pin's net is
+# written to the stage's access list and the stage stops; the make recipe of
+# the stage (flow/flow.mk) starts it again, and the stage, which repeats
+# itself exactly, routes the listed nets again whole from the first
+# incremental route on.
+proc access_list_file {} {
+  return $::build/${::stage}_access_nets.txt
+}
+
+# the listed nets that the block holds
+proc access_nets {} {
+  set nets [dict create]
+  if {![file exists [access_list_file]]} {
+    return $nets
+  }
+  set file [open [access_list_file]]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
     }
   }
-  error "detailed routing still stops after ten attempts"
+  close $file
+  return $nets
+}
+
+proc route_touched {tag} {
+  set ::route_report $::build/reports/${::stage}_drc_$tag.rpt
+  set command [list detailed_route -output_drc $::route_report \
+                 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+  if {![catch {tee -variable log $command} message]} {
+    # Markers left after the last iteration would fail the sign-off's
+    # routing and DRC checks hours later, so the stage stops here.
+    if {[router_markers] > 0} {
+      error "detailed routing left [router_markers] markers, see $::route_report"
+    }
+    return
+  }
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> name pin_name]} {
+    error $message
+  }
+  set blocked [find_inst $name]
+  if {$blocked eq "NULL"} {
+    error "DRT-1231 on $name, which is no instance"
+  }
+  set net [[$blocked findITerm $pin_name] getNet]
+  if {[dict exists [access_nets] [$net getName]]} {
+    error "DRT-1231 on $name/$pin_name again, although its net [$net getName] was routed again whole"
+  }
+  set file [open [access_list_file] a]
+  puts $file [$net getName]
+  close $file
+  # The recipe looks for this line in the stage's log.
+  puts "access point retry: [$net getName] ($name/$pin_name) listed, the stage starts again"
+  error "access point retry"
 }
 
 # markers left by the last routing
