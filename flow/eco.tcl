@@ -265,7 +265,11 @@ foreach net $touched {
   }
 }
 puts "eco: [llength $touched] nets routed again"
-global_route -end_incremental
+# The incremental global route only guides the detailed router, and on the
+# ECO setup result of run r13 it stopped the hold pass with GRT-0116 over a
+# few crowded cells. Its overflow is allowed; the detailed route that
+# follows must end with no marker (flow/reroute.tcl).
+global_route -end_incremental -allow_congestion
 
 route_touched eco
 # Nets that the router left open are routed again whole (flow/reroute.tcl).
