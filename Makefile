@@ -84,12 +84,13 @@ CHECKS         = build/checks
 clock_reports  = $(foreach mode,func scan,$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_$(mode)_$(corner).rpt))
 crossing_reports = $(foreach mode,func scan,$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/crossing_$(mode)_$(corner).rpt))
 
-# The project's own checks run whatever the sign-off command's verdict, and
-# the target fails if either part failed.
+# The project's own checks run whatever the sign-off command's verdict, each
+# of them whatever the others give (-k), and the target fails if either part
+# failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) -k --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
 # A run after a change that moves the main figures writes them into
