@@ -101,11 +101,21 @@ SIGNOFF_FLAGS ?=
 signoff-command: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full
 
-signoff-checks: clock-reports crossing-skew check-final check-loop
+# Each own check is a prerequisite of its own, so that with -k every one runs
+# whatever another gives.
+gate_checks = gate-reset-synth gate-reset-final gate-scan-final gate-phase-synth gate-phase-final
+.PHONY: $(gate_checks)
+signoff-checks: clock-reports crossing-skew check-final check-loop $(gate_checks)
+
+gate-reset-synth:
 	$(MAKE) gate-reset GATE_NETLIST=$(FLOW_BUILD)/synth.v
+gate-reset-final:
 	$(MAKE) gate-reset GATE_NETLIST=$(FLOW_BUILD)/final.v
+gate-scan-final:
 	$(MAKE) gate-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v
+gate-phase-synth:
 	$(MAKE) gate-phase PHASE_NETLIST=$(FLOW_BUILD)/synth.v
+gate-phase-final:
 	$(MAKE) gate-phase PHASE_NETLIST=$(FLOW_BUILD)/final.v
 
 GATE_NETLIST  ?= $(FLOW_BUILD)/synth.v
