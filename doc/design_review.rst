@@ -196,8 +196,9 @@ against the ss, tt and ff Liberty views and the extracted wires of run r10.
      - medium
      - Skew budgeted as 10% of the delay the two registers do not share plus
        0.15 ns of balance residue, about 0.45 ns, checked at ss, tt and ff.
-     - Clock reports and crossing skew reports of run r12 at all three
-       corners and in both modes.
+     - Clock reports and crossing skew reports of runs r12 and r13 at all
+       three corners and in both modes (r13, after the balance pass: skew
+       0.300 ns at most at ss).
    * - C5
      - Delay cells that fill a gap at ss slow 2.6 to 3.0 times from ff to
        ss, against about 2.1 for the inverters they stand for, so their
@@ -207,4 +208,6 @@ against the ss, tt and ff Liberty views and the extracted wires of run r10.
      - Branches are balanced with clkbuf_1 and clkbuf_2, inverter pairs that
        track the trunk, at the tree and again on extracted wires after
        routing. The hold passes at ff in both modes follow the balance pass.
-     - Hold in both modes at ff and skew at ff of run r12.
+     - Hold in both modes at ff and skew at ff of run r12, and of run r13,
+       the first in which the balance pass on extracted wires and the hold
+       passes after it ran (hold +0.002 ns, skew 0.135 ns at ff).

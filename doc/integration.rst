@@ -130,7 +130,7 @@ of the pair with the largest skew. The script fails where a skew is over
 0.6 ns, where a direction other than clk_blk to clk_eq has no path, or where
 it cannot run. clk_blk and clk_eq meet only in the weight SRAM.
 
-The figures of run r12 are listed in the table below. Each skew is the
+The figures of run r13 are listed in the table below. Each skew is the
 largest of both modes, and the counts are those of the functional mode. In
 scan mode the reset synchronizer is bypassed, which leaves 200 and 169
 endpoints from clk_smp to clk_eq and clk_blk.
@@ -138,11 +138,11 @@ endpoints from clk_smp to clk_eq and clk_blk.
 ==================  =========  =====  ============  ============  ============
 Crossing            Endpoints  Pairs  ss skew, ns   tt skew, ns   ff skew, ns
 ==================  =========  =====  ============  ============  ============
-clk_smp to clk_eq   449        542    0.294         -0.165        -0.097
-clk_smp to clk_blk  2,623      3,071  -0.266        -0.181        -0.120
-clk_eq to clk_smp   83         115    0.256         0.153         0.099
-clk_eq to clk_blk   50         310    0.093         -0.060        -0.067
-clk_blk to clk_smp  152        7,465  0.304         0.186         0.126
+clk_smp to clk_eq   449        542    0.303         0.122         -0.072
+clk_smp to clk_blk  2,623      3,071  -0.178        -0.141        -0.097
+clk_eq to clk_smp   83         115    0.207         0.139         0.090
+clk_eq to clk_blk   50         310    0.091         -0.057        -0.041
+clk_blk to clk_smp  152        7,465  0.224         0.139         0.095
 ==================  =========  =====  ============  ============  ============
 
 2.5 Read-back
@@ -339,22 +339,23 @@ The block holds insertion from the pin to 3.5 ns for clk_smp and to 4.0 ns
 for the divided clocks, and skew to 0.6 ns within each domain and across each
 crossing. scripts/clock_report.tcl fails where one is missed.
 
-The figures of run r12, on extracted wires, are listed in the table below.
-At the slow corner the build misses the insertion limits of clk_smp and
-clk_blk and the skew limit in clk_blk and in scan mode (signoff/pending), so
-the top must plan for the slow-corner insertion shown until a later run
-meets them.
+The figures of run r13, on extracted wires, are listed in the table below.
+At the slow corner the build misses the insertion limits of all three clocks
+(signoff/pending), so the top must plan for the slow-corner insertion shown
+until a later run meets them. The skew within each domain passes at every
+corner since the clock balance pass on extracted wires.
 
 =============  ==========================  ==========================
 Corner         Worst insertion, ns         Worst skew in a domain, ns
 =============  ==========================  ==========================
-ss_100C_1v60   4.219 (clk_smp)             0.629 (clk_blk), 0.663 (scan)
-tt_025C_1v80   2.445 (clk_smp)             0.395 (clk_blk), 0.416 (scan)
-ff_n40C_1v95   1.631 (clk_smp)             0.274 (clk_blk), 0.283 (scan)
+ss_100C_1v60   4.245 (clk_blk)             0.300 (clk_blk), 0.300 (scan)
+tt_025C_1v80   2.453 (clk_blk)             0.190 (clk_blk), 0.191 (scan)
+ff_n40C_1v95   1.634 (clk_blk)             0.135 (clk_blk), 0.135 (scan)
 =============  ==========================  ==========================
 
-The hclk registers see 1.55 ns at ss. The skew across a crossing is at most
-0.304 ns at ss (section 2.4).
+The insertion of clk_smp at ss is 4.230 ns and of clk_eq 4.184 ns. The hclk
+registers see 1.54 ns at ss. The skew across a crossing is at most 0.303 ns
+at ss (section 2.4).
 
 5.4 Phase after reset
 ---------------------
@@ -387,8 +388,8 @@ cycle by cycle.
 netlist (tests/gate/run_phase.py). Every register starts unknown, rst_smp_n
 is released at 0.05, 3.1, 6.3, 9.4 and 12.45 ns after a clk_smp edge, and one
 more case resets hresetn alone once the clocks run. The simulation checks
-every edge up to edge 96 and every copy of the two clock gates. Runs r10
-and r12 pass it on their synthesized and final netlists. The cell models have no
+every edge up to edge 96 and every copy of the two clock gates. Runs r10,
+r12 and r13 pass it on their synthesized and final netlists. The cell models have no
 timing, so the third-edge case of a release inside the setup window is not
 simulated.
 

@@ -25,7 +25,15 @@ r09   f9fa002   routed, signed off    -0.521  -        0.051    0         0     
 r10   e1c9654   routed, signed off,   -0.344  -        0.085    0         0      916,052 um2     r10_signoff
                 ECO passes
 r11   320fde4   trunk table, trial    -       -        -        -         -      -               r11_trunk,
-                trees, slew and                                                                r11_electrical
+                trees, slew and                                                                  r11_electrical
                 antenna analysis
 r12   98f3ad4   routed, signed off    -0.330  -        0.016    0         0      935,275 um2     r12_signoff
+r13   c8b5ec0   run r12's routing     0.000   -        0.002    0         0      939,029 um2     r13_eco_chain
+                through antenna
+                rounds,
+                clock balance, ECO
+                passes; signed off
+r14   c43db8f   release candidate     -       -        -        0         0      -               r14_release
+                from a clean clone
+                (in progress)
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================
