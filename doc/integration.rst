@@ -130,7 +130,7 @@ of the pair with the largest skew. The script fails where a skew is over
 0.6 ns, where a direction other than clk_blk to clk_eq has no path, or where
 it cannot run. clk_blk and clk_eq meet only in the weight SRAM.
 
-The figures of run r13 are listed in the table below. Each skew is the
+The figures of run r14 are listed in the table below. Each skew is the
 largest of both modes, and the counts are those of the functional mode. In
 scan mode the reset synchronizer is bypassed, which leaves 200 and 169
 endpoints from clk_smp to clk_eq and clk_blk.
@@ -138,11 +138,11 @@ endpoints from clk_smp to clk_eq and clk_blk.
 ==================  =========  =====  ============  ============  ============
 Crossing            Endpoints  Pairs  ss skew, ns   tt skew, ns   ff skew, ns
 ==================  =========  =====  ============  ============  ============
-clk_smp to clk_eq   449        542    0.303         0.122         -0.072
-clk_smp to clk_blk  2,623      3,071  -0.178        -0.141        -0.097
-clk_eq to clk_smp   83         115    0.207         0.139         0.090
-clk_eq to clk_blk   50         310    0.091         -0.057        -0.041
-clk_blk to clk_smp  152        7,465  0.224         0.139         0.095
+clk_smp to clk_eq   449        542    0.244         -0.102        -0.074
+clk_smp to clk_blk  2,623      3,071  0.166         -0.096        -0.065
+clk_eq to clk_smp   83         115    0.175         0.102         0.060
+clk_eq to clk_blk   50         310    0.159         0.086         0.062
+clk_blk to clk_smp  152        7,465  0.220         0.120         0.076
 ==================  =========  =====  ============  ============  ============
 
 2.5 Read-back
@@ -339,7 +339,7 @@ The block holds insertion from the pin to 3.5 ns for clk_smp and to 4.0 ns
 for the divided clocks, and skew to 0.6 ns within each domain and across each
 crossing. scripts/clock_report.tcl fails where one is missed.
 
-The figures of run r13, on extracted wires, are listed in the table below.
+The figures of run r14, on extracted wires, are listed in the table below.
 At the slow corner the build misses the insertion limits of all three clocks
 (signoff/pending), so the top must plan for the slow-corner insertion shown
 until a later run meets them. The skew within each domain passes at every
@@ -348,13 +348,13 @@ corner since the clock balance pass on extracted wires.
 =============  ==========================  ==========================
 Corner         Worst insertion, ns         Worst skew in a domain, ns
 =============  ==========================  ==========================
-ss_100C_1v60   4.245 (clk_blk)             0.300 (clk_blk), 0.300 (scan)
-tt_025C_1v80   2.453 (clk_blk)             0.190 (clk_blk), 0.191 (scan)
-ff_n40C_1v95   1.634 (clk_blk)             0.135 (clk_blk), 0.135 (scan)
+ss_100C_1v60   4.201 (clk_blk)             0.276 (clk_blk), 0.278 (scan)
+tt_025C_1v80   2.430 (clk_blk)             0.190 (clk_blk), 0.191 (scan)
+ff_n40C_1v95   1.622 (clk_smp, clk_blk)    0.134 (clk_blk), 0.134 (scan)
 =============  ==========================  ==========================
 
-The insertion of clk_smp at ss is 4.230 ns and of clk_eq 4.184 ns. The hclk
-registers see 1.54 ns at ss. The skew across a crossing is at most 0.303 ns
+The insertion of clk_smp at ss is 4.190 ns and of clk_eq 4.139 ns. The hclk
+registers see 1.65 ns at ss. The skew across a crossing is at most 0.244 ns
 at ss (section 2.4).
 
 5.4 Phase after reset
@@ -389,7 +389,7 @@ netlist (tests/gate/run_phase.py). Every register starts unknown, rst_smp_n
 is released at 0.05, 3.1, 6.3, 9.4 and 12.45 ns after a clk_smp edge, and one
 more case resets hresetn alone once the clocks run. The simulation checks
 every edge up to edge 96 and every copy of the two clock gates. Runs r10,
-r12 and r13 pass it on their synthesized and final netlists. The cell models have no
+r12, r13 and r14 pass it on their synthesized and final netlists. The cell models have no
 timing, so the third-edge case of a release inside the setup window is not
 simulated.
 

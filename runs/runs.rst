@@ -33,7 +33,8 @@ r13   c8b5ec0   run r12's routing     0.000   -        0.002    0         0     
                 rounds,
                 clock balance, ECO
                 passes; signed off
-r14   c43db8f   release candidate     -       -        -        0         0      -               r14_release
-                from a clean clone
-                (in progress)
+r14   c43db8f   clean clone through   0.004   -        0.027    0         0      936,653 um2     r14_release
+                four commits,
+                routed, signed off
+                (release candidate)
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

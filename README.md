@@ -19,25 +19,25 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 clk_smp per block | 2,048 | r13, bench workload run, `FIGURE block_cycles` |
-| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r13, `make check-loop` |
-| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r13, sign-off bench and gatesim |
+| Throughput | 2,048 clk_smp per block | 2,048 | r14, bench workload run, `FIGURE block_cycles` |
+| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r14, `make check-loop` |
+| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r14, sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r12) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r13 |
-| Setup at ss_100C_1v60, routed | no negative slack | 0.000 ns, no endpoint missing | r13 |
-| Hold, removal in every mode and corner | no negative slack | +0.002 ns worst (ff) | r13 |
-| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 4.230 ns clk_smp, 4.245 ns clk_blk, 4.184 ns clk_eq (2.453 ns at tt) | r13, clock reports |
-| Skew within a domain, across crossings | 0.6 ns | 0.300 ns in clk_blk and in scan mode at ss, 0.303 ns across; 0.191 ns at tt | r13, clock and crossing skew reports |
-| Clock-pin slew at tt | 150 ps | no pin over | r13 |
-| Slew and load limits | none over | 437 pins over slew at ss (worst 1.257 ns), none at tt or ff, none over load | r13 |
-| Static IR drop | 3% per rail | 0.05% at 146.9 mW (estimate: SRAMs at 6 mW each) | r13 |
-| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.93% | r12 and r13, floorplan check |
-| Signal layers | met1 to met4 | met1 to met4 | r13, floorplan check |
-| Scan | eight chains, hclk alone | 6 x 1,499 and 1 x 1,494 flops and 195 hclk flops, shift simulated with no SRAM selected | r13 |
-| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r13, `make gate-phase` |
-| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r13 |
-| RTL against final netlist | equal | equal (351 of 32,737 points on random cycles) | r13 |
-| Antennas | none | 2 nets over (buffers of the ECO setup pass), none into an SRAM | r13 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r14 |
+| Setup at ss_100C_1v60, routed | no negative slack | +0.004 ns, no endpoint missing | r14 |
+| Hold, removal in every mode and corner | no negative slack | +0.027 ns worst (ff) | r14 |
+| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 4.190 ns clk_smp, 4.201 ns clk_blk, 4.139 ns clk_eq (2.430 ns at tt) | r14, clock reports |
+| Skew within a domain, across crossings | 0.6 ns | 0.278 ns in scan mode and 0.276 ns in clk_blk at ss, 0.244 ns across; 0.191 ns at tt | r14, clock and crossing skew reports |
+| Clock-pin slew at tt | 150 ps | no pin over | r14 |
+| Slew and load limits | none over | 332 pins over slew at ss (worst 1.23 ns, trunk inputs), 8 at tt, none at ff; 1 SRAM output over its load | r14 |
+| Static IR drop | 3% per rail | 0.05% at 146.1 mW (estimate: SRAMs at 6 mW each) | r14 |
+| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.94% | r14, floorplan check |
+| Signal layers | met1 to met4 | met1 to met4 | r14, floorplan check |
+| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r14 |
+| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r14, `make gate-phase` |
+| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r14 |
+| RTL against final netlist | equal | equal (560 of 32,785 points on random cycles) | r14 |
+| Antennas | none | 9 nets over (buffers of the clock balance and ECO setup passes), none into an SRAM | r14 |
 | Cells | about 36,000 planned | 89,886 after flat synthesis (corrected, specification 15.3) | r01 |
 | Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
@@ -117,13 +117,12 @@ the crossing skew report; the phase of the divided clocks after reset; the
 scan shift with every SRAM deselected; the hand-off views and their
 read-back (run r12); CI in about 10 minutes.
 
-Open (signoff/pending gives each figure, run r13): insertion delay at ss for
-all three clocks (4.18 to 4.25 ns against 3.5 and 4.0), with the trunk 1.1
-to 1.6 ns over its budget; slew on 437 pins at ss, on long nets loaded by
-antenna diodes and at the inputs of the trunk's first stages; 2 antenna
-nets on buffers that the ECO setup pass adds after the antenna stage. Run
-r13 took run r12's routing through the stages after detailed routing; it
-was not built by one `make signoff` from a clean clone. The release
-candidate, run r14, started from a clean clone; its sign-off had not ended
-when this status was written (runs/r14_release.rst). No release has been
-cut.
+Open (signoff/pending gives each figure, run r14): insertion delay at ss for
+all three clocks (4.14 to 4.20 ns against 3.5 and 4.0), with the trunk 1.1
+to 1.7 ns over its budget; slew on 332 pins at ss and 8 at tt, at the
+inputs of the trunk's first stages and on long nets loaded by antenna
+diodes; one SRAM output over its load; 9 antenna nets on buffers that the
+clock balance and ECO setup passes add after the antenna stage. Run r14,
+the release candidate, was built from a clean clone with an empty build
+folder through four commits, and `make handoff` has not run on it, so no
+release has been cut (runs/r14_release.rst, section 6).
