@@ -157,8 +157,11 @@ commit: it went on through four commits (section 1), the first antenna try
 was stopped by hand, and the own checks ran in a second make. Every stage's
 inputs are those of commit c43db8f, since make redoes a stage whose input
 content changes, but no single ``make signoff`` of one commit gave this
-result, and ``make handoff`` has not run on it. The release is to be cut
-from one such run.
+result. ``make handoff`` then ran on this build (368 s, commit c43db8f):
+every view was written and read back with no failure
+(runs/excerpts/r14_handoff.rpt), the netlist read with each corner's SPEF giving setup
++0.004 ns at ss and hold +0.027 ns at ff in func mode, as the sign-off did.
+The release is to be cut from one run of one commit.
 
 7 Setup path of run r12
 =======================

@@ -115,7 +115,7 @@ rtl comparison; routing with no router marker; equivalence, structure,
 crossings, gate simulation, power, IR drop, DRC and LVS passing in sign-off;
 the crossing skew report; the phase of the divided clocks after reset; the
 scan shift with every SRAM deselected; the hand-off views and their
-read-back (run r12); CI in about 10 minutes.
+read-back (run r14); CI in about 10 minutes.
 
 Open (signoff/pending gives each figure, run r14): insertion delay at ss for
 all three clocks (4.14 to 4.20 ns against 3.5 and 4.0), with the trunk 1.1
@@ -124,5 +124,6 @@ inputs of the trunk's first stages and on long nets loaded by antenna
 diodes; one SRAM output over its load; 9 antenna nets on buffers that the
 clock balance and ECO setup passes add after the antenna stage. Run r14,
 the release candidate, was built from a clean clone with an empty build
-folder through four commits, and `make handoff` has not run on it, so no
-release has been cut (runs/r14_release.rst, section 6).
+folder through four commits, so no release has been cut, although `make
+handoff` on it wrote and read back every view (runs/r14_release.rst,
+section 6).
