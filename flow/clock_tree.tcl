@@ -78,23 +78,27 @@ set pin_x [[[$block findBTerm clk_smp] getBBox] xMax]
 set pin_y [[[$block findBTerm clk_smp] getBBox] yCenter]
 set root_x [expr {$pin_x + 30 * $dbu}]
 
-# The root feeds one trunk per band. Each runs from the west column to its
-# band and east along it to the middle of the strip, so that no clock wire
-# crosses the macro row, and divides there with equal wire into eight taps:
-# a stage to each side, then two levels of halving. Where the trunk branches,
-# each branch gets a driver of its own beside the other. Every tap sees the
-# same number of inverters, which must be even. The root is a buffer, whose
-# small input keeps the load on the block pin low, and so are the taps, whose
-# small inputs keep the load of a crowded tap's extra drivers low.
+# Each band has a root and a trunk of its own. The trunk runs from the west
+# column to its band and east along it to the middle of the strip, so that no
+# clock wire crosses the macro row, and divides there with equal wire into
+# eight taps: a stage to each side, then two levels of halving. Where the
+# trunk branches, each branch gets a driver of its own beside the other.
+# Every tap sees the same number of inverters, which must be even. The roots
+# are buffers, whose small inputs keep the load on the block pin low, and so
+# are the taps, whose small inputs keep the load of a crowded tap's extra
+# drivers low.
 set parallel $::env(CLOCK_TRUNK_PARALLEL)
 set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)]
 set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)]
 set end_inverters [expr {3 + [string match *inv* [$root_master getName]] + [string match *inv* [$tap_master getName]]}]
-set root [trunk_stage clock_root $root_x $pin_y $port_net 1 $root_master]
 set taps {}
 foreach band {south north} {
   set y $band_y($band)
-  set net $root
+  # Each band has a root of its own beside the pin. One root for both bands
+  # drove two 1.4 mm branches and seven trunk inputs, which it reached with a
+  # slew of 1.2 ns at ss on run r14's extracted wires.
+  set offset [expr {$y > $pin_y ? 5 : -5}]
+  set net [trunk_stage clock_root_$band $root_x [expr {$pin_y + $offset * $dbu}] $port_net 1 $root_master]
   set path [distance $root_x $pin_y $core_middle $y]
   set repeaters [expr {int(ceil(double($path) / $spacing)) - 1}]
   if {($repeaters + $end_inverters) % 2} {

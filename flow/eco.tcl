@@ -11,6 +11,8 @@ set ::env(FLOW_SDC) constraints/$eco_mode.sdc
 set stage_corners [list $eco_corner]
 source flow/stage.tcl
 source flow/reroute.tcl
+source flow/antenna_rounds.tcl
+source flow/sram_buffer.tcl
 set reroute_tag eco
 
 set_dont_use $::env(DONT_USE)
@@ -111,10 +113,99 @@ foreach inst [$block getInsts] {
   }
 }
 
+# pins over slew or load on the present parasitics
+proc electrical_violators {} {
+  set report $::build/reports/${::stage}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+# the next drive strength of a cell's family that the pass may use
+proc stronger_master {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> family size]} {
+    return ""
+  }
+  foreach next {2 3 4 6 8 12 16} {
+    if {$next <= $size} continue
+    set candidate [[ord::get_db] findMaster ${family}_$next]
+    if {$candidate eq "NULL"} continue
+    set kept 0
+    foreach pattern $::env(DONT_USE) {
+      if {[string match $pattern ${family}_$next]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+proc electrical_repair {} {
+  set sized 0
+  set buffered 0
+  for {set step 0} {$step < 3} {incr step} {
+    set drivers [dict create]
+    foreach pin_name [electrical_violators] {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] ne "SIGNAL"} continue
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [list $iterm $net]
+        }
+      }
+    }
+    set changed 0
+    dict for {name entry} $drivers {
+      lassign $entry iterm net
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        if {$step == 0} {
+          # supplies first, since global_connect skips a cell that is kept
+          set buffer [sram_output_buffer $iterm $net]
+          global_connect
+          $buffer setDoNotTouch 1
+          incr buffered
+          incr changed
+        }
+        continue
+      }
+      if {[$inst isDoNotTouch]} continue
+      set master [stronger_master [$inst getMaster]]
+      if {$master eq ""} continue
+      replace_cell $name [$master getName]
+      incr sized
+      incr changed
+    }
+    if {!$changed} break
+  }
+  puts "eco: $sized drivers sized up, $buffered SRAM outputs buffered, [llength [electrical_violators]] pins over slew or load left on the extracted wires"
+}
+
 set_routing_layers -signal [join $::env(SIGNAL_LAYERS) -] -clock [join $::env(CLOCK_LAYERS) -]
 global_route -start_incremental
 
 if {$eco_repair eq "setup"} {
+  # repair_design times new and changed nets on global-route estimates, and
+  # after run r14's setup pass 332 pins at ss stayed over slew on extracted
+  # wires, most of them far ends of 0.5 mm nets with 15 to 42 antenna diodes,
+  # and one SRAM output over its load, whose route runs about 0.5 mm where
+  # placement saw its load beside the pin. The drivers of signal nets over
+  # slew or load on the extracted wires are therefore sized up first, a step
+  # at a time while the pin stays over, and an SRAM output over its load gets
+  # a buffer against the pin (flow/sram_buffers.tcl).
+  electrical_repair
   # Case analysis hides the test inputs from repair, so it is lifted around
   # repair_design.
   unset_case_analysis [get_ports {test_mode scan_en}]
@@ -276,6 +367,10 @@ route_touched eco
 set reopened [close_open_nets 0]
 global_connect
 check_supplies 1
+# The pass's new cells and wires can leave nets over the antenna ratio (run
+# r14: 6 nets after the clock balance, 3 after the setup pass, with no
+# antenna stage behind them), so each pass ends with rounds of its own.
+antenna_rounds ${stage}_antenna antenna_ $::env(ANTENNA_ROUNDS)
 check_antennas -report_file $build/reports/${stage}_antenna.rpt
 save_stage
 

@@ -144,7 +144,7 @@ $(eval $(call flow_stage,grid,taps))
 $(eval $(call flow_stage,scan,grid))
 $(eval $(call flow_stage,global_place,scan))
 $(eval $(call flow_stage,stitch,global_place))
-$(eval $(call flow_stage,repair,stitch,flow/sram_buffers.tcl))
+$(eval $(call flow_stage,repair,stitch,flow/sram_buffers.tcl flow/sram_buffer.tcl))
 $(eval $(call flow_stage,detail_place,repair))
 $(eval $(call flow_stage,clock_tree,detail_place,flow/tree_rc.tcl flow/clock_branches.tcl))
 $(eval $(call flow_stage,clock_repair,clock_tree,flow/tree_rc.tcl))
@@ -152,12 +152,12 @@ $(eval $(call flow_stage,hold_repair,clock_repair,flow/tree_rc.tcl))
 $(eval $(call flow_stage,scan_hold,hold_repair,flow/tree_rc.tcl constraints/scan.sdc))
 $(eval $(call flow_stage,global_route,scan_hold,flow/tree_rc.tcl))
 $(eval $(call flow_stage,detail_route,global_route))
-$(eval $(call flow_stage,antenna,detail_route,flow/reroute.tcl flow/extract.tcl flow/extraction.tcl))
+$(eval $(call flow_stage,antenna,detail_route,flow/reroute.tcl flow/antenna_rounds.tcl flow/extract.tcl flow/extraction.tcl))
 
 # ECO passes on the routed block, one mode and corner each, ahead of the
 # final stage. The clock branches are balanced first on extracted wires, so
 # that the hold passes see the final tree.
-eco_files = flow/eco.tcl flow/reroute.tcl flow/extract.tcl flow/extraction.tcl constraints/func.sdc constraints/scan.sdc
+eco_files = flow/eco.tcl flow/reroute.tcl flow/antenna_rounds.tcl flow/sram_buffer.tcl flow/extract.tcl flow/extraction.tcl constraints/func.sdc constraints/scan.sdc
 $(eval $(call flow_stage,clock_balance,antenna,$(eco_files) flow/clock_branches.tcl))
 $(eval $(call flow_stage,eco_setup,clock_balance,$(eco_files)))
 $(eval $(call flow_stage,eco_hold,eco_setup,$(eco_files)))
