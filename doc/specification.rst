@@ -811,8 +811,11 @@ skew across a crossing         0.6 ns between the flops that a path between
                                clk_smp, clk_eq and clk_blk joins
 =============================  ==============================================
 
-clk_smp enters at mid-height of the west edge, where a
-sky130_fd_sc_hd__clkbuf_16 root feeds one trunk per band. Each trunk runs
+clk_smp enters at mid-height of the west edge, where each band has a
+sky130_fd_sc_hd__clkbuf_16 root of its own beside the pin, which feeds that
+band's trunk. (One root for both bands drove two 1.4 mm branches and seven
+trunk inputs, and reached them with a slew of 1.2 ns at ss in run r14.) Each
+trunk runs
 from the west column into its band and east beside the macro row to the
 middle of the strip, so that no clock wire crosses the row, and divides there
 with equal wire into eight taps: a stage to each side, then two levels of
@@ -826,7 +829,7 @@ and spacing.
 
 The trunk is driver-limited. A single clkinv_16 stage costs about 0.35 ns/mm
 at ss and a stage into a split about 0.46 ns/mm, while the wire takes 8 to
-18% of a stage (run r11). The root and the taps are buffers because their
+18% of a stage (run r11). The roots and the taps are buffers because their
 small inputs keep the load on the block pin, and on the stage ahead of a
 crowded tap's extra drivers, low.
 
@@ -889,5 +892,17 @@ changed or whose cells moved or abut a moved cell. A pass that finds nothing
 to repair leaves the database as it is. The balance pass puts a chain of
 clock buffers ahead of each gate whose branch runs early by more than 1.15
 times the smallest buffer's delay, so that the hold passes see the final
-tree. The final stage fills the rows on the result of the last pass.
+tree. Ahead of its repair, the setup pass sizes up, a step at a time and at
+most three steps, the driver of every signal net over slew or load on the
+extracted wires, and puts a buffer against every SRAM output over its load,
+since repair_design times the nets on global-route estimates. Every pass that
+changes the block ends with rounds of antenna repair of its own (diodes and
+incremental routing, as in the antenna stage), since its cells and wires can
+leave nets over the ratio. The final stage fills the rows on the result of
+the last pass.
+
+From the clock tree on, placement-stage estimates of clock wires take 400
+ohm/mm and 0.2 pF/mm, fitted to run r14's extracted tree, in place of the
+platform's met3 and met4 figures, which put that tree's latest register
+0.32 ns early at ss.
 
