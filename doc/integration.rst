@@ -130,7 +130,8 @@ of the pair with the largest skew. The script fails where a skew is over
 0.6 ns, where a direction other than clk_blk to clk_eq has no path, or where
 it cannot run. clk_blk and clk_eq meet only in the weight SRAM.
 
-The figures of run r14 are listed in the table below. Each skew is the
+The figures of run r15 (release 1.0) are listed in the table below. Each
+skew is the
 largest of both modes, and the counts are those of the functional mode. In
 scan mode the reset synchronizer is bypassed, which leaves 200 and 169
 endpoints from clk_smp to clk_eq and clk_blk.
@@ -182,6 +183,32 @@ crossing_skew.rpt                Python    one verdict for each mode and
 The OpenSTA sessions also record the worst setup and hold slack and what
 check_setup reports. For run r10 every check passed. In scan mode check_setup
 reports hclk without an input delay, since no register sees that port there.
+
+2.6 Misses at release 1.0
+-------------------------
+
+Release 1.0 (commit 64d3238, run r15) is not signed off. Its sign-off
+verdict is SIGNOFF OPEN, with the items below open under the pending rows of
+that commit, and the project's clock report fails at ss. Figures are at ss
+on extracted wires unless stated.
+
+=====================  ==============================  ==============================
+Miss                   Figure                          What the top must allow for
+=====================  ==============================  ==============================
+Insertion delay        clk_smp 4.190 ns (limit 3.5),   the latencies of section 5.3;
+                       clk_blk 4.201 ns and clk_eq     tt (2.430 ns) and ff (1.622
+                       4.139 ns (limit 4.0)            ns) pass
+Slew                   332 pins over 0.75 ns (worst    none outside the block; the
+                       1.23 ns at the first trunk      timing views include the slow
+                       stage's inputs), 8 at tt,       edges
+                       none at ff
+Load                   u_chan.u_macro/dout1[0],        an SRAM output used beyond its
+                       50.14 fF against 27.56 at       characterised load; its read
+                       every corner                    timing is extrapolated
+Antennas               9 nets over the ratio, none     process yield risk on those
+                       into an SRAM                    gates; the GDS is otherwise
+                                                       DRC and LVS clean
+=====================  ==============================  ==============================
 
 3 Outline, pins and layers
 ==========================
@@ -303,14 +330,21 @@ hclk.
 5.2 Clock structure
 -------------------
 
-flow/clock_tree.tcl builds the clk_smp tree by hand. A root stage stands 30 um
-east of the clk_smp pin. A trunk of sky130_fd_sc_hd__clkinv_16 stages, no
-more than 700 um apart, runs down to the south band and east to a split at the
-foot of the channel nearest the middle of the strip. The split feeds a root in
-each band, the north one through that channel, and each root divides with
-equal wire into eight taps. Every tap sees the same number of inverters from
-the pin, an even number so that the clock is not inverted. The trunk is routed
-on met3 and met4 with double width and spacing.
+flow/clock_tree.tcl builds the clk_smp tree by hand. In release 1.0 a
+sky130_fd_sc_hd__clkbuf_16 root stands 30 um east of the clk_smp pin, at
+mid-height of the west edge, and feeds one trunk per band. Each trunk runs
+from the west column into its band and east beside the macro row to the
+middle of the strip, so that no clock wire crosses the row, and divides there
+with equal wire into eight taps: a stage to each side, then two levels of
+halving. Trunk stages stand no more than 1.5 mm apart and are two
+sky130_fd_sc_hd__clkinv_16 side by side, widened to up to four cells where
+the output slew at ss would pass 0.22 ns. Where the trunk branches, each
+branch has a driver of its own. The taps are clkbuf_16, and every tap sees
+the same even number of inverters from the pin, so that the clock is not
+inverted. The trunk is routed on met3 and met4 with double width and spacing.
+Commits after release 1.0 give each band a root of its own beside the pin
+(runs/r16_roots_and_eco.rst); the block pin then drives six clkbuf_16 inputs
+in place of three.
 
 Every register sits behind a branch gate fed by its tap. A divided clock's
 gate is cloned for each group of its registers and keeps the original's
@@ -318,9 +352,12 @@ enable. The free clk_smp groups get the same gate cell with its enable tied
 high, so that all three clocks see the same insertion delay. Each gate drives one
 level of sky130_fd_sc_hd__clkbuf_16 leaf buffers, and the SRAM clock pins
 have gates of their own. The hclk registers get a local tree behind the
-multiplexer. Delay cells ahead of the branch gates then bring the mean
-latency of each branch up to that of the slowest functional one. In scan mode the hclk registers are balanced by delay cells on
-the multiplexer's clk_smp input, which leaves functional hclk untouched.
+multiplexer. Clock buffers (clkbuf_1 and clkbuf_2) ahead of the branch
+gates then bring the mean latency of each branch up to that of the slowest
+functional one, on placement estimates at the tree and again on extracted
+wires after routing. In scan mode the hclk registers are balanced by clock
+buffers on the multiplexer's clk_smp input, which leaves functional hclk
+untouched.
 
 5.3 Insertion delay and skew
 ----------------------------
@@ -339,7 +376,8 @@ The block holds insertion from the pin to 3.5 ns for clk_smp and to 4.0 ns
 for the divided clocks, and skew to 0.6 ns within each domain and across each
 crossing. scripts/clock_report.tcl fails where one is missed.
 
-The figures of run r14, on extracted wires, are listed in the table below.
+The figures of run r15 (release 1.0), on extracted wires, are listed in the
+table below.
 At the slow corner the build misses the insertion limits of all three clocks
 (signoff/pending), so the top must plan for the slow-corner insertion shown
 until a later run meets them. The skew within each domain passes at every
@@ -389,7 +427,7 @@ netlist (tests/gate/run_phase.py). Every register starts unknown, rst_smp_n
 is released at 0.05, 3.1, 6.3, 9.4 and 12.45 ns after a clk_smp edge, and one
 more case resets hresetn alone once the clocks run. The simulation checks
 every edge up to edge 96 and every copy of the two clock gates. Runs r10,
-r12, r13 and r14 pass it on their synthesized and final netlists. The cell models have no
+r12, r13, r14 and r15 (release 1.0) pass it on their synthesized and final netlists. The cell models have no
 timing, so the third-edge case of a release inside the setup window is not
 simulated.
 

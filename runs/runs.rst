@@ -37,4 +37,17 @@ r14   c43db8f   clean clone through   0.004   -        0.027    0         0     
                 four commits,
                 routed, signed off
                 (release candidate)
+r15   64d3238   release 1.0: clean    0.004   -        0.027    0         0      936,653 um2     r15_release
+                clone, one make
+                signoff and make
+                handoff
+r16   144e242   root per band,        -       -        -        -         -      -               r16_roots_and_eco
+                fitted clock wire
+                estimates, ECO
+                electrical and
+                antenna repair: tree
+                trials, ECO setup
+                pass on r14's data;
+                clean-clone run of
+                9576dbc unfinished
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================
