@@ -134,3 +134,71 @@ is not signed off: the verdict is SIGNOFF OPEN, with the antenna and
 electrical checks open under the pending rows of that commit, and the own
 clock report fails at ss on insertion delay. Each miss, with its figure and
 cause, is listed in the README and in the integration notes, section 5.3.
+
+7 Phase result
+==============
+
+``make gate-phase`` on the final netlist (tests/gate/run_phase.py, Icarus,
+four-state, every register unknown at the start) printed, for the first
+case, in part::
+
+   synchronizer output: \u_clocks.u_rst_smp_sync.q$_DFF_PN0_ (sky130_fd_sc_hd__sdfrbp_2)
+   phase counter: \u_clocks.phase[0]$_DFF_PN0_ (sky130_fd_sc_hd__sdfrbp_2), \u_clocks.phase[1]$_DFF_PN0_ (sky130_fd_sc_hd__sdfrbp_1)
+   clk_eq gates: 59, first \u_clocks.u_gate_eq.u_cell (sky130_fd_sc_hd__sdlclkp_4)
+   clk_blk gates: 209, first \u_clocks.u_gate_blk.u_cell (sky130_fd_sc_hd__sdlclkp_4)
+   -- offset_0.05
+   case offset 0.050 ns, hresetn alone no
+   edge  -12  rst_smp_n x  hresetn 0  sync x  counter x  clk_eq x     clk_blk x
+   edge  -11  rst_smp_n 0  hresetn 0  sync 0  counter x  clk_eq x     clk_blk x
+   edge  -10  rst_smp_n 0  hresetn 0  sync 0  counter 0  clk_eq -     clk_blk -
+   edge   -2  rst_smp_n 1  hresetn 1  sync 0  counter 0  clk_eq -     clk_blk -
+   edge   -1  rst_smp_n 1  hresetn 1  sync 0  counter 0  clk_eq -     clk_blk -
+   edge    0  rst_smp_n 1  hresetn 1  sync 1  counter 0  clk_eq -     clk_blk -
+   edge    1  rst_smp_n 1  hresetn 1  sync 1  counter 1  clk_eq -     clk_blk -
+   edge    2  rst_smp_n 1  hresetn 1  sync 1  counter 2  clk_eq rise  clk_blk -
+   edge    3  rst_smp_n 1  hresetn 1  sync 1  counter 3  clk_eq -     clk_blk -
+   edge    4  rst_smp_n 1  hresetn 1  sync 1  counter 0  clk_eq rise  clk_blk rise
+   edge    5  rst_smp_n 1  hresetn 1  sync 1  counter 1  clk_eq -     clk_blk -
+   edge    6  rst_smp_n 1  hresetn 1  sync 1  counter 2  clk_eq rise  clk_blk -
+   edge    7  rst_smp_n 1  hresetn 1  sync 1  counter 3  clk_eq -     clk_blk -
+   edge    8  rst_smp_n 1  hresetn 1  sync 1  counter 0  clk_eq rise  clk_blk rise
+   release after edge -2, synchronizer output on edge 0 (2 edges)
+   judged 106 edges from edge -9: clk_eq rises 48, clk_blk rises 24, gates 59 clk_eq 209 clk_blk
+   PHASE PASS
+
+(Edges -9 to -3 and 9 to 12 are left out above; they repeat the pattern.)
+The other five cases (rst_smp_n released 3.10, 6.30, 9.40 and 12.45 ns
+after a clk_smp edge, and hresetn alone low after edge 24 and released after
+edge 31) each ended with the same judged line and PHASE PASS, and the run
+with ``PASS: build/flow/final.v: clk_eq and clk_blk in the documented phase
+in 6 cases``. The synthesized netlist passed the same six cases.
+
+The table of edges, counted from the synchronizer's output (edge 0):
+
+====  =======  ============  ============
+Edge  Counter  clk_eq        clk_blk
+====  =======  ============  ============
+0     0        low           low
+1     1        low           low
+2     2        first rise    low
+3     3        low           low
+4     0        rises         first rise
+====  =======  ============  ============
+
+From then on the counter is n modulo 4 on edge n, clk_eq rises on every even
+edge and clk_blk on every edge that is a multiple of 4.
+
+The same script, given ``--phase-reset 1``, simulated a copy of this final
+netlist whose phase counter bit 0 is a set flop (sdfsbp_2 in place of
+sdfrbp_2), so that the counter resets to 1. It failed in all six cases, as
+it must::
+
+   phase counter bit 0: \u_clocks.phase[0]$_DFF_PN0_ changed from sky130_fd_sc_hd__sdfrbp_2 to sky130_fd_sc_hd__sdfsbp_2
+   ERROR counter 1 at edge -9
+   ERROR clk_eq rise at edge -9, expected -
+   PHASE FAIL: 260 errors
+   FAIL: .../final_phase_reset_1.v: 6 of 6 phase cases did not pass
+
+That run was made by hand on this run's final netlist after the release
+run; it is not part of ``make signoff``.
+
