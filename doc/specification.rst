@@ -567,8 +567,8 @@ hclk         port hclk                            20 ns     AHB-Lite registers
 clk_scan     port clk_smp (scan mode)             50 ns     every register
 ===========  ===================================  ========  ==================
 
-After rst_smp_n is released, the first clk_blk edge is the fourth clk_smp
-edge after the synchronized release and clk_eq's first edge is the second.
+Section 13.3 gives the phase of the divided clocks after rst_smp_n is
+released.
 
 13.2 Resets
 -----------
