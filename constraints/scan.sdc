@@ -64,8 +64,9 @@ set_output_delay {*}$test_clock -max 10.0 [get_ports {scan_out[*]}]
 
 # The tester drives the functional inputs and both resets, which bypass their
 # synchronizers in test mode, and strobes the outputs with the same budget as
-# the scan ports.
-set tester_inputs [get_ports {rst_smp_n hresetn s_axis_tdata[*] s_axis_tvalid s_axis_tuser m_axis_tready
+# the scan ports. hclk, which the clock mux deselects in test mode, gets the
+# same budget, so that no input is left without a delay.
+set tester_inputs [get_ports {rst_smp_n hresetn hclk s_axis_tdata[*] s_axis_tvalid s_axis_tuser m_axis_tready
                               ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_burst[*]
                               ahb_prot[*] ahb_mastlock ahb_ready ahb_wdata[*]}]
 set tester_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast

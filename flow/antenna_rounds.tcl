@@ -52,14 +52,25 @@ proc antenna_rounds {prefix tag rounds} {
   set clearance [expr {round($::env(ANTENNA_CLEARANCE) * $::dbu)}]
   set halo [expr {round($::env(MACRO_HALO) * $::dbu)}]
   set round 0
+  set previous {}
   while {[check_antennas -report_file $::build/reports/${prefix}_$round.rpt] > 0 && $round < $rounds} {
     set violations [ant::antenna_violation_count]
+    set sinks [lsort [antenna_sinks $::build/reports/${prefix}_$round.rpt]]
+
+    # A round that leaves exactly the sinks it began with would only repeat
+    # itself, and each costs a detailed route of the block (about 12 minutes on
+    # run r16's ECO setup pass, whose last two rounds left the same net over).
+    if {$sinks eq $previous} {
+      puts "$prefix: round [expr {$round - 1}] left its sinks over, rounds end"
+      break
+    }
+    set previous $sinks
 
     # Decap beside each sink over the ratio makes room for its diodes. An SRAM
     # input counts from its pin, and its room lies past the halo, where the
     # rows begin.
     set sink_boxes {}
-    foreach sink [antenna_sinks $::build/reports/${prefix}_$round.rpt] {
+    foreach sink $sinks {
       lassign $sink name pin_name
       set inst [find_inst $name]
       if {$inst eq "NULL"} {

@@ -193,8 +193,10 @@ proc electrical_repair {} {
   puts "eco: $sized drivers sized up, $buffered SRAM outputs buffered, [llength [electrical_violators]] pins over slew or load left on the extracted wires"
 }
 
+# Overflow is allowed during the repair, as at global route
+# (flow/global_route.tcl), and left to the detailed router.
 set_routing_layers -signal [join $::env(SIGNAL_LAYERS) -] -clock [join $::env(CLOCK_LAYERS) -]
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 if {$eco_repair eq "setup"} {
   # repair_design times new and changed nets on global-route estimates, and

@@ -40,8 +40,12 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
 
+# A repair move that leaves one gcell over capacity makes the incremental
+# router reroute every net near it on each later move (run r16 stood 2.5 h in
+# this repair, against 16 min in run r15), so overflow is allowed while the
+# repair runs and resolved once at its end.
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt
