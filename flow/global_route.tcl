@@ -40,13 +40,15 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
 
-# A repair move that leaves one gcell over capacity makes the incremental
-# router reroute every net near it on each later move (run r16 stood 2.5 h in
-# this repair, against 16 min in run r15), so overflow is allowed while the
-# repair runs and resolved once at its end.
+# A repair move that leaves a gcell over capacity makes the incremental
+# router reroute the nets around it on every later move, and run r16 stood
+# 2.5 h in this repair, where run r15 took 16 minutes for the whole stage.
+# With overflow allowed during the repair, and 5 overflow iterations a move,
+# the repair took 9 minutes on run r16's database. Overflow left by the
+# repair is resolved at its end.
 estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+global_route -start_incremental -allow_congestion -congestion_iterations 5
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt
 check_placement -verbose
