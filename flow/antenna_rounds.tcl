@@ -48,28 +48,24 @@ proc add_nets {inst nets_name with_clocks} {
 # Returns the number of nets over the ratio at the end.
 proc antenna_rounds {prefix tag rounds} {
   set summary [open $::build/reports/${prefix}_rounds.rpt w]
-  puts $summary [format "%-6s %6s %7s %7s %8s %6s %8s %7s" round nets diodes decap rerouted opened markers lifted]
+  puts $summary [format "%-6s %6s %7s %7s %8s %6s %8s" round nets diodes decap rerouted opened markers]
   set clearance [expr {round($::env(ANTENNA_CLEARANCE) * $::dbu)}]
   set halo [expr {round($::env(MACRO_HALO) * $::dbu)}]
   set round 0
   set previous {}
-  set lifted 0
   while {[check_antennas -report_file $::build/reports/${prefix}_$round.rpt] > 0 && $round < $rounds} {
     set violations [ant::antenna_violation_count]
     set sinks [lsort [antenna_sinks $::build/reports/${prefix}_$round.rpt]]
 
-    # A sink that the round before left over got a diode where the rows had
-    # room, which its route may reach only from above: on run r16's ECO setup
-    # pass a branch ran about 350 um on met1 into a clock gate's SCE, and its
-    # diodes joined through met2. The nets of the next round are therefore
-    # routed from met2 up, so that the piece of met1 on the pin stays short.
-    # A lifted round that leaves exactly its sinks ends the rounds, since each
-    # round costs a detailed route of the block (about 12 minutes there).
-    if {$lifted && $sinks eq $previous} {
+    # A round that leaves exactly the sinks it began with would only repeat
+    # itself, and each costs a detailed route of the block (about 12 minutes
+    # on run r16's ECO setup pass, where one clock gate's SCE stayed over
+    # through its last rounds). Routing such a round's nets from met2 up
+    # left that net's met1 piece as it was (run r17).
+    if {$sinks eq $previous} {
       puts "$prefix: round [expr {$round - 1}] left its sinks over, rounds end"
       break
     }
-    set lifted [expr {[llength [lmap sink $sinks {expr {$sink in $previous ? 1 : [continue]}}]] > 0}]
     set previous $sinks
 
     # Decap beside each sink over the ratio makes room for its diodes. An SRAM
@@ -159,16 +155,12 @@ proc antenna_rounds {prefix tag rounds} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "$prefix: round $round, $violations nets, $diodes diodes, $decap decap cells out, [dict size $touched] nets routed again[expr {$lifted ? ", from met2 up" : ""}]"
-    if {$lifted} {
-      set_routing_layers -signal met2-[lindex $::env(SIGNAL_LAYERS) end] -clock [join $::env(CLOCK_LAYERS) -]
-    }
+    puts "$prefix: round $round, $violations nets, $diodes diodes, $decap decap cells out, [dict size $touched] nets routed again"
     global_route -end_incremental -allow_congestion
-    set_routing_layers -signal [join $::env(SIGNAL_LAYERS) -] -clock [join $::env(CLOCK_LAYERS) -]
     route_touched $tag$round
     set reopened [close_open_nets $round]
 
-    puts $summary [format "%-6d %6d %7d %7d %8d %6d %8d %7s" $round $violations $diodes $decap [dict size $touched] $reopened [router_markers] [expr {$lifted ? "yes" : "no"}]]
+    puts $summary [format "%-6d %6d %7d %7d %8d %6d %8d" $round $violations $diodes $decap [dict size $touched] $reopened [router_markers]]
     flush $summary
     incr round
   }
