@@ -60,7 +60,23 @@ check_placement -verbose
 # The detailed router lays longer met3 runs than the guides on some nets, and
 # no repair after it has converged, so the guides are held well under the
 # limit.
+#
+# The incremental routes of this repair stopped run r17 with GRT-0183 (heap
+# underflow in 3D maze routing) on a tap net under the trunk's rule, so the
+# rule is taken off while the repair reroutes nets and put back for detailed
+# routing.
+set rule_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rule_nets [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+  }
+}
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+foreach entry $rule_nets {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
 check_antennas -report_file $build/reports/antenna_global.rpt
 
 # ------------------------------------------------------------------------------
