@@ -2,8 +2,8 @@
 #  eco.tcl  Repair of one mode and corner on the routed block
 # ==============================================================================
 
-# The caller sets eco_mode, eco_corner and eco_repair (setup, resize for setup
-# by sizing alone, hold, or clock for the balance of the clock branches). Timing
+# The caller sets eco_mode, eco_corner and eco_repair (setup, hold, or clock
+# for the balance of the clock branches). Timing
 # is read on wires extracted from the routed block. Only new and resized
 # cells may move, and only their nets are routed again. A pass that finds
 # nothing to repair saves the block as it came.
@@ -52,7 +52,7 @@ proc violations {} {
     set deficit [tcl::mathfunc::max {*}[lmap entry $means {expr {$target - [lindex $entry 1]}}]]
     return [list [expr {-$deficit * 1e-9}] 0]
   }
-  set side [expr {$::eco_repair in {setup resize} ? "max" : "min"}]
+  set side [expr {$::eco_repair eq "setup" ? "max" : "min"}]
   set slack [sta::worst_slack_cmd $side]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   return [list $slack $electrical]
@@ -66,7 +66,7 @@ puts $report [format "%-8s %-10s %10s %12d" before $eco_repair [sta::format_time
 if {$eco_repair eq "clock"} {
   set settled [expr {-$slack * 1e9 < 1.15 * $smallest_delay}]
 } else {
-  set settled [expr {$slack >= 0 && ($eco_repair ni {setup resize} || $electrical == 0)}]
+  set settled [expr {$slack >= 0 && ($eco_repair ne "setup" || $electrical == 0)}]
 }
 if {$settled} {
   puts $report "\nnothing to repair"
@@ -214,10 +214,6 @@ if {$eco_repair eq "setup"} {
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-} elseif {$eco_repair eq "resize"} {
-  # Sizing adds no net, so the nets keep their extracted wires.
-  electrical_repair
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal
 } elseif {$eco_repair eq "clock"} {
   # Each branch gets the whole of its deficit at once, as a chain of clock
   # buffers ahead of its gate, since the new cells' wires are not known

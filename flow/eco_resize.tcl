@@ -12,7 +12,16 @@
 set ::env(DONT_USE) [concat $::env(DONT_USE) sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 \
                        sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2]
 
+# The setup branch of flow/eco.tcl runs with repair_design left out and
+# repair_timing held to sizing and pin swaps.
+rename repair_design repair_design_full
+proc repair_design {args} {}
+rename repair_timing repair_timing_full
+proc repair_timing {args} {
+  repair_timing_full {*}$args -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+
 set eco_mode   func
 set eco_corner $::env(TIMING_CORNER)
-set eco_repair resize
+set eco_repair setup
 source flow/eco.tcl
