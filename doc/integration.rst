@@ -181,8 +181,10 @@ crossing_skew.rpt                Python    one verdict for each mode and
 ===============================  ========  ===================================
 
 The OpenSTA sessions also record the worst setup and hold slack and what
-check_setup reports. For run r10 every check passed. In scan mode check_setup
-reports hclk without an input delay, since no register sees that port there.
+check_setup reports. For run r10 every check passed. In scan mode hclk, which
+the clock mux deselects, carries the tester's input budget like the other
+inputs; release 1.0's scan.sdc left it without a delay, which check_setup
+reported.
 
 2.6 Misses at release 1.0
 -------------------------

@@ -882,10 +882,11 @@ mode, where the shift paths and the reset bypass are timed. Case analysis on
 test_mode and scan_en is lifted around each electrical repair, since it hides
 their nets from the repair.
 
-After detailed routing and antenna repair, four ECO passes run on the routed
+After detailed routing and antenna repair, five ECO passes run on the routed
 database: the clock branches balanced in functional mode at ss_100C_1v60,
-setup and the electrical limits in functional mode at ss_100C_1v60, hold in
-functional mode at ff_n40C_1v95 and hold in scan mode at ff_n40C_1v95. Each
+setup and the electrical limits in functional mode at ss_100C_1v60, the same
+again by sizing alone, hold in functional mode at ff_n40C_1v95 and hold in
+scan mode at ff_n40C_1v95. Each
 reads wires extracted in a session of its own, repairs, keeps every cell but
 the new and resized ones in place, and routes again only the nets whose pins
 changed or whose cells moved or abut a moved cell. A pass that finds nothing
@@ -895,7 +896,12 @@ times the smallest buffer's delay, so that the hold passes see the final
 tree. Ahead of its repair, the setup pass sizes up, a step at a time and at
 most three steps, the driver of every signal net over slew or load on the
 extracted wires, and puts a buffer against every SRAM output over its load,
-since repair_design times the nets on global-route estimates. Every pass that
+since repair_design times the nets on global-route estimates. Those
+estimates also hold for the nets that the setup pass's own repair creates,
+so the resize pass that follows reads the extraction of its routing, sizes
+drivers up and puts a buffer against a driver at its largest size that stays
+over slew, without repair_design and with repair_timing held to sizing, so
+that no long net is timed on estimates. Every pass that
 changes the block ends with rounds of antenna repair of its own (diodes and
 incremental routing, as in the antenna stage), since its cells and wires can
 leave nets over the ratio. The final stage fills the rows on the result of

@@ -164,5 +164,16 @@ did (global placement and repair at about the same times; clock repair ended
 at +0.003 ns where run r15's ended at -0.057). Its global routing stage
 started repair_timing at -1.354 ns and 370 failing endpoints (run r15:
 -1.320 ns, 297) and was still in that repair 2.5 hours later, where run
-r15's whole stage took 16 minutes. The cause was not looked into. The run
-had not finished when this record was written, and no figure of it stands.
+r15's whole stage took 16 minutes. No figure of this run stands beyond that
+point; run r17 continued its build.
+
+The stall was traced on a copy of its scan_hold database, running the
+global_route stage with the repair's progress printed. Stack samples showed
+the incremental global router on every repair move collecting the nets near
+an overflowed gcell and routing them again (getCongestionNets, called when
+overflow remains and congestion is not allowed), from about the 120th move
+on. With overflow allowed during the repair, the same database repaired in
+677 s at 6 threads, and with 5 overflow iterations a move as well in 521 s
+at 8 threads, both to -0.340 ns with 17 endpoints failing, and the global
+route after the repair had no overflow. Commits b232abe and c3b0520 put
+both settings into the global_route stage (flow/global_route.tcl).

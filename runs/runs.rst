@@ -49,5 +49,11 @@ r16   144e242   root per band,        -       -        -        -         -     
                 trials, ECO setup
                 pass on r14's data;
                 clean-clone run of
-                9576dbc unfinished
+                9576dbc, stopped in
+                global route
+r17   74d92a1   r16's build carried   0.065   -        0.048    0         0      940,940 um2     r17_roots_run
+                on: global route
+                repair and antenna
+                fixes, ECO resize
+                pass; signed off
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

@@ -19,31 +19,35 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 clk_smp per block | 2,048 | r15, bench workload run, `FIGURE block_cycles` |
-| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r15, `make check-loop` |
-| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r15, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r15) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r15 |
-| Setup at ss_100C_1v60, routed | no negative slack | +0.004 ns, no endpoint missing | r15 |
-| Hold, removal in every mode and corner | no negative slack | +0.027 ns worst (ff) | r15 |
-| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 4.190 ns clk_smp, 4.201 ns clk_blk, 4.139 ns clk_eq (2.430 ns at tt) | r15, clock reports |
-| Skew within a domain, across crossings | 0.6 ns | 0.278 ns in scan mode and 0.276 ns in clk_blk at ss, 0.244 ns across; 0.191 ns at tt | r15, clock and crossing skew reports |
-| Clock-pin slew at tt | 150 ps | no pin over | r15 |
-| Slew and load limits | none over | 332 pins over slew at ss (worst 1.23 ns, trunk inputs), 8 at tt, none at ff; 1 SRAM output over its load | r15 |
-| Static IR drop | 3% per rail | 0.05% at 146.1 mW (estimate: SRAMs at 6 mW each) | r15 |
-| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.94% | r15, floorplan check |
-| Signal layers | met1 to met4 | met1 to met4 | r15, floorplan check |
-| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r15 |
-| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r15, `make gate-phase` |
-| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r15 |
-| RTL against final netlist | equal | equal (560 of 32,785 points on random cycles) | r15 |
-| Antennas | none | 9 nets over (buffers of the clock balance and ECO setup passes), none into an SRAM | r15 |
+| Throughput | 2,048 clk_smp per block | 2,048 | r17, bench workload run, `FIGURE block_cycles` |
+| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r17, `make check-loop` |
+| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r17, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r17) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; the four survivors change no port (run r17, section 8) | r17 |
+| Setup at ss_100C_1v60, routed | no negative slack | +0.065 ns, no endpoint missing | r17 |
+| Hold, removal in every mode and corner | no negative slack | +0.048 ns worst (ff) | r17 |
+| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.909 ns clk_smp (over), 3.863 ns clk_blk, 3.855 ns clk_eq (2.242 ns at tt) | r17, clock reports |
+| Skew within a domain, across crossings | 0.6 ns | 0.334 ns in scan mode and 0.311 ns in clk_smp at ss, 0.264 ns across; 0.226 ns at tt | r17, clock and crossing skew reports |
+| Clock-pin slew at tt | 150 ps | no pin over (worst 103 ps) | r17 |
+| Slew and load limits | none over | none over at any corner | r17 |
+| Static IR drop | 3% per rail | 0.05% at 146.0 mW (estimate: SRAMs at 6 mW each) | r17 |
+| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.94% | r17, floorplan check |
+| Signal layers | met1 to met4 | met1 to met4 | r17, floorplan check |
+| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r17 |
+| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r17, `make gate-phase` |
+| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r17 |
+| RTL against final netlist | equal | equal (562 of 32,785 points on random cycles) | r17 |
+| Antennas | none | none | r17 |
 | Cells | about 36,000 planned | 89,886 after flat synthesis (corrected, specification 15.3) | r01 |
 | Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
-Run r15 is release 1.0 (commit 64d3238). The block is **not signed off**:
-the verdict is SIGNOFF OPEN, and signoff/pending lists every miss with its
-figure and cause (section Status below).
+The figures are those of run r17 on commit 74d92a1, whose sign-off verdict
+is **SIGNOFF PASS**. One target of the specification stays missed: clk_smp's
+insertion delay at ss, which the project's own clock report checks (listed
+in signoff/pending). Run r17 carried an earlier build forward through
+several commits and is not one make command from a clean clone, so it is
+no release. Release 1.0 is run r15 (commit 64d3238, SIGNOFF OPEN), as the
+section Status below describes.
 
 ## Required tools
 
@@ -135,17 +139,21 @@ Open at release 1.0 (run r15; the rows of signoff/pending at commit 64d3238):
 | Load | u_chan.u_macro/dout1[0], 50.14 fF against 27.56 at every corner | its route runs about 0.5 mm where placement put its load beside the pin, so the repair stage did not buffer it |
 | Antennas | 9 nets, none into an SRAM | buffers of the clock balance (6) and ECO setup (3) passes, with no antenna repair after them |
 
-After release 1.0, commit 144e242 gives each band a clock root of its own,
-fits the placement estimates of clock wires to extraction, lets the ECO
-setup pass size up drivers and buffer SRAM outputs on extracted wires, and
-ends every ECO pass with antenna rounds (runs/r16_roots_and_eco.rst). On
-run r14's clock balance result, which run r15 repeats, its setup pass left 94
-pins over slew or load in its own view where the old pass left 344, ended at
-+0.061 ns of setup where the old one ended at +0.001, and left 1 antenna net
-after five rounds, where release 1.0 has 9. In the tree trial the slowest functional branch fell
-0.125 ns. A clean-clone run of that flow (commit 9576dbc) had not finished
-when these figures were written: its global routing stage was still in
-repair_timing after 2.5 hours, where release 1.0's took 16 minutes, for a
-cause not yet found. No sign-off figure stands for that flow yet, and
-signoff/pending on main keeps an antenna row for it, since its setup pass
-left one net that its rounds could not mend (run r16, section 5).
+After release 1.0, main gives each band a clock root of its own, fits the
+placement estimates of clock wires to extraction, repairs slew and load on
+extracted wires in the ECO setup pass, and again by sizing alone in an ECO
+resize pass after it, and ends every ECO pass with antenna rounds. The global
+route stage allows overflow during its timing repair, which stood 2.5 hours
+in run r16, and takes the trunk's rule off during its antenna repair, which
+stopped with GRT-0183 in run r17.
+
+Run r17 (runs/r17_roots_run.rst) carried run r16's clean-clone build through
+these commits to commit 74d92a1 and gave **SIGNOFF PASS**: setup +0.065 ns at
+ss, hold +0.048 ns at ff, no pin over slew or load, no net over the antenna
+ratio, and clk_blk (3.863 ns) and clk_eq (3.855 ns) within their insertion
+limit. The own clock report still fails on clk_smp's insertion delay, 3.909
+ns against 3.5, after three trunk designs (runs r10, r12 and r17); the trunk
+takes up to 2.82 ns against its 1.5 ns budget. Run r17 is not one make
+command from a clean clone (its record lists the commits, the stages each
+ran, one content stamp whose date was set back by hand and a copy of the
+build), and make handoff was not run on it, so release 1.0's views stand.
