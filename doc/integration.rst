@@ -51,10 +51,11 @@ check_handoff.rpt           read-back of every view (section 2.5)
 
 Each SPEF and each Liberty view is written in an OpenROAD session of its
 own, one mode and corner per session. With several corners loaded in one
-session the fast view would take the slow clock-to-output delays. The Liberty
-views are timed without the SDC's port driving cells, so that the top's own
-drivers are not counted twice, and their supply pins VDD and VSS are given as
-pg_pin groups at the corner's voltage. The extraction gives each via the
+session the fast view would take the slow clock-to-output delays, which
+hides hold misses at the top, and the read-back (section 2.5) fails on such a
+view. The Liberty views are timed without the SDC's port driving cells, so
+that the top's own drivers are not counted twice, and their supply pins VDD
+and VSS are given as pg_pin groups at the corner's voltage. The extraction gives each via the
 kit's typical cut resistance, which the technology LEF leaves out. The
 netlist with supply pins (fill and tap cells left out) is written beside the
 others as build/flow/final_power.v and is not copied into the hand-off
@@ -173,6 +174,9 @@ SDC                                        linked, SPEF read and every loaded
                                            driver annotated, SDC read, all
                                            without warning, Liberty pins
                                            equal to the netlist's ports
+Liberty, three corners of a      Python    the same delay arcs at each
+mode                                       corner, every delay longer at ss
+                                           than at tt and at tt than at ff
 func.sdc, scan.sdc               Python    no sourced file, environment
                                            variable, file command or
                                            absolute path

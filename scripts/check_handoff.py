@@ -226,6 +226,73 @@ def check_crossing(handoff):
     return time.time() - started, failures, findings
 
 
+def liberty_delays(path):
+    """Delay tables of every arc in one timing view, by pin, related pin, type and edge."""
+    delays = {}
+    pin = related = kind = None
+    table = None
+    with open(path) as liberty:
+        for line in liberty:
+            text = line.strip()
+            match = re.match(r'pin\("([^"]+)"\)', text)
+            if match:
+                pin, related, kind, table = match.group(1), "-", None, None
+                continue
+            if text.startswith("timing()"):
+                related, kind, table = "-", None, None
+                continue
+            match = re.match(r'related_pin\s*:\s*"([^"]+)"', text)
+            if match:
+                related = match.group(1)
+                continue
+            match = re.match(r"timing_type\s*:\s*(\w+)", text)
+            if match:
+                kind = match.group(1)
+                continue
+            match = re.match(r"(cell_rise|cell_fall)\(", text)
+            if match:
+                table = match.group(1)
+                continue
+            match = re.match(r'values\("([^"]+)"', text)
+            if match and table:
+                key = (pin, related, kind, table)
+                if key in delays or None in key:
+                    raise ValueError(f"{os.path.basename(path)}: arc {key} not understood")
+                delays[key] = [float(value) for value in match.group(1).split(",")]
+                table = None
+    return delays
+
+
+def check_view_corners(handoff, mode):
+    # A view written with several corners loaded takes the slow delays at the
+    # fast corner, so every delay must fall from ss to tt to ff.
+    started = time.time()
+    failures = []
+    views = [liberty_delays(os.path.join(handoff, f"stint_fde_{mode}_{corner}.lib")) for corner in CORNERS]
+    if not views[0]:
+        failures.append(f"no delay arc in stint_fde_{mode}_{CORNERS[0]}.lib")
+    for corner, view in zip(CORNERS[1:], views[1:]):
+        if set(view) != set(views[0]):
+            failures.append(f"{corner} has {len(set(view) ^ set(views[0]))} arcs that {CORNERS[0]} has not, or lacks")
+    unordered = []
+    ratios = []
+    for key in sorted(set(views[0]) & set(views[1]) & set(views[2])):
+        slow, typical, fast = (view[key] for view in views)
+        if len(slow) != len(typical) or len(slow) != len(fast):
+            unordered.append(key)
+        elif not all(s > t > f for s, t, f in zip(slow, typical, fast)):
+            unordered.append(key)
+        else:
+            ratios.append(fast[0] / slow[0])
+    if unordered:
+        failures.append(f"{len(unordered)} arcs not slower at ss than at tt and at tt than at ff, "
+                        f"such as {[' '.join(key) for key in unordered[:3]]}")
+    findings = [f"{len(views[0])} delay arcs"]
+    if ratios:
+        findings.append(f"ff to ss delay ratio {min(ratios):.2f} to {max(ratios):.2f}")
+    return time.time() - started, failures, findings
+
+
 # ------------------------------------------------------------------------------
 #  Main
 # ------------------------------------------------------------------------------
@@ -266,6 +333,8 @@ def main():
                     continue
                 jobs.append((f"{mode} {corner}", "sta",
                              pool.submit(check_timing, args.handoff, args.views, logs, mode, corner)))
+            if not {f"stint_fde_{mode}_{corner}.lib" for corner in CORNERS} & set(missing):
+                jobs.append((f"{mode} views by corner", "python", pool.submit(check_view_corners, args.handoff, mode)))
         if "crossing_skew.rpt" not in missing:
             jobs.append(("crossing_skew.rpt", "python", pool.submit(check_crossing, args.handoff)))
         for view, tool, job in jobs:
