@@ -181,7 +181,7 @@ func.sdc, scan.sdc               Python    no sourced file, environment
                                            variable, file command or
                                            absolute path
 crossing_skew.rpt                Python    one verdict for each mode and
-                                           corner
+                                           corner, each PASS
 ===============================  ========  ===================================
 
 The OpenSTA sessions also record the worst setup and hold slack and what

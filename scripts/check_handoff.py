@@ -222,6 +222,8 @@ def check_crossing(handoff):
     wanted = sorted((mode, corner) for mode in MODES for corner in CORNERS)
     if sorted(sessions) != wanted or len(verdicts) != len(wanted):
         failures.append(f"{len(sessions)} sessions with {len(verdicts)} verdicts, not one for each mode and corner")
+    if "FAIL" in verdicts:
+        failures.append(f"{verdicts.count('FAIL')} mode and corner sessions FAIL")
     findings = [f"{verdicts.count('PASS')} of {len(verdicts)} mode and corner sessions PASS"]
     return time.time() - started, failures, findings
 

@@ -1,0 +1,174 @@
+==============================
+Own checks on bad inputs
+==============================
+
+1 What was run
+==============
+
+The project's own checks were run on bad inputs made from run r17's routed
+build (commit 74d92a1) and from the hand-off views of release 1.0 (run r15).
+The script tests/checks/bad_inputs.sh of commit cc3002b made the inputs and
+ran the checks at 4 threads::
+
+   tests/checks/bad_inputs.sh BUILD OUTPUT HANDOFF
+
+BUILD is the build folder of run r17, OUTPUT an empty folder and HANDOFF the
+folder of release 1.0's views. Each check runs with the command line of its
+Makefile target, its paths pointed at OUTPUT. A case counts only when the
+check exits with an error and its log holds the expected failure line.
+Faults in the RTL, the vectors and the loop probe are planted in a copy of
+the working tree in OUTPUT, since those checks read the repository.
+Databases are edited in openroad, netlists with perl, and Liberty, SPEF and
+reports with sed, awk and head.
+
+The run took 21 minutes and ended with::
+
+   30 cases, 29 failed as expected, 1 not
+
+The script therefore exits with 1. The one case not seen is a weakness of
+the hand-off read-back (section 3).
+
+After that run the script was changed to run each check in a subshell and
+no longer to ask for the build's own crossing summary, which no case reads.
+That version was run only for its usage message and its stop on a missing
+input (exit status 2).
+
+2 Results
+=========
+
+The cases and the first expected line that each check printed are listed
+below. The command column names the Makefile target whose command line was
+run.
+
+==============  =============  ==============================  =============================================
+Check           Command        Bad input                       Failure line seen
+==============  =============  ==============================  =============================================
+floorplan       check-final    u_dec macro turned to MX        FAIL macro orientation u_dec.u_macro MX
+floorplan       check-final    lockup latch scan_lockup_3_0    FAIL scan chains ... chain 3 changes from
+                               left out of chain 3             clk_smp to clk_eq without a lockup latch
+floorplan       check-final    settings at 50 % utilization    FAIL starting utilization 44.94 % (setting
+                                                               50 %, target 45 %)
+floorplan       check-final    database missing                what(): basic_ios::clear: iostream error
+clock report    clock-reports  clock_tap_south_5 made a        clk_smp skew 0.706 ns over 0.6 ns
+                               clkbuf_1, func, tt
+clock report    clock-reports  SPEF missing, func, tt          Error: clock_report.tcl, 50 cannot read file
+crossing skew   crossing-skew  clock_tap_south_5 made a        clk_smp to clk_eq: skew -0.659 ns over 0.6 ns
+                               clkbuf_1, func, tt
+crossing skew   crossing-skew  SPEF missing, func, tt          CROSSING_SPEF: cannot read
+loop            check-loop     pass 2 forward frame 219        FAIL: loop_bench exited with 1
+                               cycles late
+loop            check-loop     pass 2 input stamped 219        FAIL: 101 of 101 blocks over 288 clk_smp
+                               cycles late by the probe        cycles (longest 289)
+loop            check-loop     no verilator on PATH            FAIL: verilator is not on PATH
+reset           gate-reset     irq_status[0] and               ERROR 143.100 ns: irq is x
+                               irq_enable[0] without reset
+phase           gate-phase     phase[0] set by the reset       FAIL: ... 6 of 6 phase cases did not pass
+scan            gate-scan      SCE of phase[1] tied low        SCAN ERROR: chain 3: 1501 flops traced,
+                                                               pattern never comes back whole
+scan            gate-scan      csb1 of u_dec tied low          SRAM accesses during shift: 1757 (csb low
+                                                               1757, unknown 0)
+scan            gate-scan      synthesized netlist, no         FAIL: ... chain 0: net scan_in[0] after 0
+                               chains                          flops reaches no scan flop, latch or scan_out
+hand-off        handoff        tt SPEF missing                 FAIL: missing stint_fde_tt_025C_1v80.spef
+hand-off        handoff        ss SPEF cut at 60 MB            FAIL: ... read_spef $spef: Error: 1670 ...
+                                                               line 2296001, syntax error
+hand-off        handoff        func ss Liberty without pin     FAIL: stint_fde_func_ss_100C_1v60.lib: 1 ports
+                               irq                             missing, such as irq
+hand-off        handoff        func ff Liberty a copy of the   FAIL: stint_fde_func_ff_n40C_1v95.lib: no cell
+                               ss one                          stint_fde in library stint_fde_func_ff_n40C_1v95
+hand-off        handoff        func ff Liberty with the ff     FAIL: 158 arcs not slower at ss than at tt and
+                               name and conditions over the    at tt than at ff
+                               ss delays
+hand-off        handoff        crossing summary without the    FAIL: 5 sessions with 5 verdicts, not one for
+                               scan ff session                 each mode and corner
+hand-off        handoff        crossing summary with the       not seen with commit cc3002b: PASS, exit
+                               failing func tt session above   status 0; with the fix of section 3: FAIL:
+                                                               1 mode and corner sessions FAIL
+vectors         check-vectors  one word of main/expected.hex   differs from the generator: ... expected.hex
+                               changed
+model test      model-test     the same vector                 FAILED model/test_model.py::
+                                                               test_vectors_match_generator
+twiddle table   check-vectors  twiddle of point 0 changed      ... fde_twiddle_rom.sv is not up to date
+reciprocal      check-vectors  reciprocal of index 0 changed   build/check/fde_reciprocal.sv
+table                                                          rtl/fde_reciprocal.sv differ
+schedule        schedule       REGENERATOR_DEPTH 226, not 7    regeneration loop under limit -1 NEGATIVE
+unit tests      unit-test      regenerator lanes start on      FAILED tests/unit/regenerator/
+                               tap E-2, not E-1                test_regenerator.py::test_regenerator
+span test       span-test      the same RTL                    SPAN FAIL: E = 8: bench did not pass
+==============  =============  ==============================  =============================================
+
+The clock cases use the typical corner, where run r17's build passes both
+checks (its slow corner misses clk_smp insertion for real, 3.909 ns). The
+slowed tap moves the latest clk_smp register from 2.242 to 2.754 ns, and
+the skew within clk_smp from 0.194 to 0.706 ns and within clk_eq from 0.139
+to 0.644 ns.
+
+3 Failures not seen
+===================
+
+The hand-off read-back passes a crossing summary that holds a failing
+session. The func tt session of release 1.0's summary was replaced by the
+failing report of the slowed tap above, and check_handoff.py reported::
+
+   crossing_skew.rpt          python         0.0  pass
+                                                  5 of 6 mode and corner sessions PASS
+
+It counted the sessions and verdicts but not whether each verdict is PASS.
+The make rule that writes the summary only concatenates reports that passed,
+so the case needs a summary written by hand or left from an older run. The
+read-back now also fails on any session that does not pass. With that
+change, check_handoff.py alone was run again on the same bad folder (the
+whole script was not run again) and failed::
+
+   crossing_skew.rpt          python         0.0  FAIL
+                                                  FAIL: 1 mode and corner sessions FAIL
+
+A fast-corner Liberty view that carries the slow delays under the fast
+corner's name (the view that a session with all three corners loaded
+writes) passed the read-back of commit c705e21 (PASS, exit status 0). The
+comparison of the three corners' delays added in commit cc3002b catches it,
+and this run used that version.
+
+4 Notes on the cases
+====================
+
+A pass 2 frame late enough to make the loop longer than 288 cycles breaks
+the schedule, and the bench stops on the sequencer's own assertion
+(u_freq bin 8 written after its weighting read) before the loop is
+measured. The limit itself was therefore shown with a copy of
+tests/gate/loop_probe.sv that stamps each pass 2 input 219 cycles late.
+
+With the database missing, openroad aborts inside read_db (exit status 134)
+before check_floorplan.py can print its own ERROR line. The check still
+fails.
+
+Two further cases were run once by hand and are not in the script:
+
+- The final netlist with scan_lockup_3_0 left out of chain 3 passed the
+  scan shift (8 chains, each its own length). The shift runs with unit
+  delays and no clock skew, so it cannot see a missing lockup latch, and
+  the traced chains do not require one. The floorplan check does (section
+  2).
+- The slicer's unique-word error made one LSB larger failed the unit tests
+  (test_slicer) but passed the span test, because the span vectors run with
+  noise prediction off (NP_COEF 0).
+
+5 Not covered
+=============
+
+The following were not run on a bad input:
+
+- model/performance.py (make performance, outside CI) prints figures with
+  no limit and fails only when no block is counted.
+- check_handoff.py's checks of the abstract (pin sides and layers, supply
+  pins, obstructions), the antenna areas, the GDS labels and the machine
+  words of the hand-off SDC had no planted fault. Each bad input above
+  fails one part of it only.
+- The clock reports and crossing skew in scan mode and at the other
+  corners, and the gate simulations of synth.v, use the same scripts as
+  the cases above and were not repeated.
+- The checks inside the flow stages (unconstrained endpoints, constraints
+  that match nothing, macros, supplies) belong to the flow scripts and were
+  not planted.
+- The sign-off command and its configuration are not the project's and
+  were left alone.

@@ -87,6 +87,12 @@ handoff` writes the GDS, abstract LEF, netlist, Liberty for both modes and
 SPEF at each corner, standalone SDC of both modes and the crossing skew
 report, and reads every view back.
 
+`tests/checks/bad_inputs.sh BUILD OUTPUT [HANDOFF]` (outside CI, since it
+needs a routed build) plants 30 bad inputs and runs each own check on one
+of them. Its run on run r17's build is recorded in
+runs/checks_bad_inputs.rst, with the one case that passed at first and the
+checks that had no planted fault.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -94,7 +100,7 @@ report, and reads every view back.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench |
 | model/ | bit-accurate reference model, vector generator, performance run |
-| tests/ | vector sets (cases/), macro models, unit and span benches |
+| tests/ | vector sets (cases/), macro models, unit and span benches, the own checks on planted bad inputs (checks/) |
 | constraints/ | one SDC per mode |
 | flow/ | ORFS synthesis settings and the OpenROAD stages |
 | scripts/ | generators, schedule calculator, floorplan check |
