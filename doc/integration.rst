@@ -131,20 +131,20 @@ of the pair with the largest skew. The script fails where a skew is over
 0.6 ns, where a direction other than clk_blk to clk_eq has no path, or where
 it cannot run. clk_blk and clk_eq meet only in the weight SRAM.
 
-The figures of run r15 (release 1.0) are listed in the table below. Each
-skew is the
-largest of both modes, and the counts are those of the functional mode. In
+The figures of run r18 (release 1.1) are listed in the table below. Each
+skew is the one of larger size of both modes, and the counts are those of the
+functional mode. In
 scan mode the reset synchronizer is bypassed, which leaves 200 and 169
 endpoints from clk_smp to clk_eq and clk_blk.
 
 ==================  =========  =====  ============  ============  ============
 Crossing            Endpoints  Pairs  ss skew, ns   tt skew, ns   ff skew, ns
 ==================  =========  =====  ============  ============  ============
-clk_smp to clk_eq   449        542    0.244         -0.102        -0.074
-clk_smp to clk_blk  2,623      3,071  0.166         -0.096        -0.065
-clk_eq to clk_smp   83         115    0.175         0.102         0.060
-clk_eq to clk_blk   50         310    0.159         0.086         0.062
-clk_blk to clk_smp  152        7,465  0.220         0.120         0.076
+clk_smp to clk_eq   449        542    0.264         0.096         -0.057
+clk_smp to clk_blk  2,623      3,071  -0.157        0.093         0.064
+clk_eq to clk_smp   83         115    -0.142        0.081         0.055
+clk_eq to clk_blk   50         310    0.207         -0.087        -0.055
+clk_blk to clk_smp  152        7,465  -0.200        0.113         -0.076
 ==================  =========  =====  ============  ============  ============
 
 2.5 Read-back
@@ -185,35 +185,27 @@ crossing_skew.rpt                Python    one verdict for each mode and
 ===============================  ========  ===================================
 
 The OpenSTA sessions also record the worst setup and hold slack and what
-check_setup reports. For run r10 every check passed. In scan mode hclk, which
-the clock mux deselects, carries the tester's input budget like the other
-inputs; release 1.0's scan.sdc left it without a delay, which check_setup
-reported.
+check_setup reports. For run r18 (release 1.1) every check passed. In scan
+mode hclk, which the clock mux deselects, carries the tester's input budget
+like the other inputs. Release 1.0's scan.sdc left it without a delay, which
+check_setup reported.
 
-2.6 Misses at release 1.0
+2.6 Misses at release 1.1
 -------------------------
 
-Release 1.0 (commit 64d3238, run r15) is not signed off. Its sign-off
-verdict is SIGNOFF OPEN, with the items below open under the pending rows of
-that commit, and the project's clock report fails at ss. Figures are at ss
-on extracted wires unless stated.
+Release 1.1 (commit c705e21, run r18) is signed off: the sign-off verdict is
+SIGNOFF PASS, with no pin over slew or load and no net over the antenna
+ratio at any corner. One target of the specification is missed, which the
+project's own clock report checks and signoff/pending lists. Release 1.0
+(commit 64d3238, run r15) was not signed off, and its misses are listed in
+runs/r15_release.rst.
 
 =====================  ==============================  ==============================
 Miss                   Figure                          What the top must allow for
 =====================  ==============================  ==============================
-Insertion delay        clk_smp 4.190 ns (limit 3.5),   the latencies of section 5.3;
-                       clk_blk 4.201 ns and clk_eq     tt (2.430 ns) and ff (1.622
-                       4.139 ns (limit 4.0)            ns) pass
-Slew                   332 pins over 0.75 ns (worst    none outside the block; the
-                       1.23 ns at the first trunk      timing views include the slow
-                       stage's inputs), 8 at tt,       edges
-                       none at ff
-Load                   u_chan.u_macro/dout1[0],        an SRAM output used beyond its
-                       50.14 fF against 27.56 at       characterised load; its read
-                       every corner                    timing is extrapolated
-Antennas               9 nets over the ratio, none     process yield risk on those
-                       into an SRAM                    gates; the GDS is otherwise
-                                                       DRC and LVS clean
+Insertion delay        clk_smp 3.909 ns at ss (limit   the latencies of section 5.3;
+                       3.5); clk_blk 3.863 ns and      tt (2.242 ns) and ff (1.509
+                       clk_eq 3.855 ns meet 4.0        ns) pass
 =====================  ==============================  ==============================
 
 3 Outline, pins and layers
@@ -336,9 +328,9 @@ hclk.
 5.2 Clock structure
 -------------------
 
-flow/clock_tree.tcl builds the clk_smp tree by hand. In release 1.0 a
-sky130_fd_sc_hd__clkbuf_16 root stands 30 um east of the clk_smp pin, at
-mid-height of the west edge, and feeds one trunk per band. Each trunk runs
+flow/clock_tree.tcl builds the clk_smp tree by hand. Each band has a root
+of its own, a sky130_fd_sc_hd__clkbuf_16 30 um east of the clk_smp pin at
+mid-height of the west edge, which feeds that band's trunk. Each trunk runs
 from the west column into its band and east beside the macro row to the
 middle of the strip, so that no clock wire crosses the row, and divides there
 with equal wire into eight taps: a stage to each side, then two levels of
@@ -348,9 +340,7 @@ the output slew at ss would pass 0.22 ns. Where the trunk branches, each
 branch has a driver of its own. The taps are clkbuf_16, and every tap sees
 the same even number of inverters from the pin, so that the clock is not
 inverted. The trunk is routed on met3 and met4 with double width and spacing.
-Commits after release 1.0 give each band a root of its own beside the pin
-(runs/r16_roots_and_eco.rst); the block pin then drives six clkbuf_16 inputs
-in place of three.
+Release 1.0 had one root for both bands (runs/r16_roots_and_eco.rst).
 
 Every register sits behind a branch gate fed by its tap. A divided clock's
 gate is cloned for each group of its registers and keeps the original's
@@ -382,23 +372,22 @@ The block holds insertion from the pin to 3.5 ns for clk_smp and to 4.0 ns
 for the divided clocks, and skew to 0.6 ns within each domain and across each
 crossing. scripts/clock_report.tcl fails where one is missed.
 
-The figures of run r15 (release 1.0), on extracted wires, are listed in the
-table below.
-At the slow corner the build misses the insertion limits of all three clocks
-(signoff/pending), so the top must plan for the slow-corner insertion shown
-until a later run meets them. The skew within each domain passes at every
+The figures of run r18 (release 1.1), on extracted wires, are listed in the
+table below. At the slow corner the build misses the insertion limit of
+clk_smp (signoff/pending), so the top must plan for the slow-corner
+insertion shown. The skew within each domain passes at every
 corner since the clock balance pass on extracted wires.
 
 =============  ==========================  ==========================
 Corner         Worst insertion, ns         Worst skew in a domain, ns
 =============  ==========================  ==========================
-ss_100C_1v60   4.201 (clk_blk)             0.276 (clk_blk), 0.278 (scan)
-tt_025C_1v80   2.430 (clk_blk)             0.190 (clk_blk), 0.191 (scan)
-ff_n40C_1v95   1.622 (clk_smp, clk_blk)    0.134 (clk_blk), 0.134 (scan)
+ss_100C_1v60   3.909 (clk_smp)             0.311 (clk_smp), 0.334 (scan)
+tt_025C_1v80   2.242 (clk_smp)             0.196 (clk_blk), 0.226 (scan)
+ff_n40C_1v95   1.509 (clk_smp)             0.138 (clk_blk), 0.158 (scan)
 =============  ==========================  ==========================
 
-The insertion of clk_smp at ss is 4.190 ns and of clk_eq 4.139 ns. The hclk
-registers see 1.65 ns at ss. The skew across a crossing is at most 0.244 ns
+The insertion of clk_blk at ss is 3.863 ns and of clk_eq 3.855 ns. The hclk
+registers see 1.67 ns at ss. The skew across a crossing is at most 0.264 ns
 at ss (section 2.4).
 
 5.4 Phase after reset
@@ -433,7 +422,8 @@ netlist (tests/gate/run_phase.py). Every register starts unknown, rst_smp_n
 is released at 0.05, 3.1, 6.3, 9.4 and 12.45 ns after a clk_smp edge, and one
 more case resets hresetn alone once the clocks run. The simulation checks
 every edge up to edge 96 and every copy of the two clock gates. Runs r10,
-r12, r13, r14 and r15 (release 1.0) pass it on their synthesized and final netlists. The cell models have no
+r12, r13, r14, r15 (release 1.0), r17 and r18 (release 1.1) pass it on their
+synthesized and final netlists. The cell models have no
 timing, so the third-edge case of a release inside the setup window is not
 simulated.
 

@@ -56,4 +56,8 @@ r17   74d92a1   r16's build carried   0.065   -        0.048    0         0     
                 repair and antenna
                 fixes, ECO resize
                 pass; signed off
+r18   c705e21   release 1.1: clean    0.065   -        0.048    0         0      940,940 um2     r18_release
+                clone, one make
+                signoff and make
+                handoff; signed off
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

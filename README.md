@@ -19,35 +19,32 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 clk_smp per block | 2,048 | r17, bench workload run, `FIGURE block_cycles` |
-| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r17, `make check-loop` |
-| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r17, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r17) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; the four survivors change no port (run r17, section 8) | r17 |
-| Setup at ss_100C_1v60, routed | no negative slack | +0.065 ns, no endpoint missing | r17 |
-| Hold, removal in every mode and corner | no negative slack | +0.048 ns worst (ff) | r17 |
-| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.909 ns clk_smp (over), 3.863 ns clk_blk, 3.855 ns clk_eq (2.242 ns at tt) | r17, clock reports |
-| Skew within a domain, across crossings | 0.6 ns | 0.334 ns in scan mode and 0.311 ns in clk_smp at ss, 0.264 ns across; 0.226 ns at tt | r17, clock and crossing skew reports |
-| Clock-pin slew at tt | 150 ps | no pin over (worst 103 ps) | r17 |
-| Slew and load limits | none over | none over at any corner | r17 |
-| Static IR drop | 3% per rail | 0.05% at 146.0 mW (estimate: SRAMs at 6 mW each) | r17 |
-| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.94% | r17, floorplan check |
-| Signal layers | met1 to met4 | met1 to met4 | r17, floorplan check |
-| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r17 |
-| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r17, `make gate-phase` |
-| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r17 |
-| RTL against final netlist | equal | equal (562 of 32,785 points on random cycles) | r17 |
-| Antennas | none | none | r17 |
+| Throughput | 2,048 clk_smp per block | 2,048 | r18, bench workload run, `FIGURE block_cycles` |
+| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r18, `make check-loop` |
+| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r18, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r18) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; the four survivors change no port (run r17, section 8) | r18 |
+| Setup at ss_100C_1v60, routed | no negative slack | +0.065 ns, no endpoint missing | r18 |
+| Hold, removal in every mode and corner | no negative slack | +0.048 ns worst (ff) | r18 |
+| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.909 ns clk_smp (over), 3.863 ns clk_blk, 3.855 ns clk_eq (2.242 ns at tt) | r18, clock reports |
+| Skew within a domain, across crossings | 0.6 ns | 0.334 ns in scan mode and 0.311 ns in clk_smp at ss, 0.264 ns across; 0.226 ns at tt | r18, clock and crossing skew reports |
+| Clock-pin slew at tt | 150 ps | no pin over (worst 103 ps) | r18 |
+| Slew and load limits | none over | none over at any corner | r18 |
+| Static IR drop | 3% per rail | 0.05% at 146.0 mW (estimate: SRAMs at 6 mW each) | r18 |
+| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.94% | r18, floorplan check |
+| Signal layers | met1 to met4 | met1 to met4 | r18, floorplan check |
+| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r18 |
+| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r18, `make gate-phase` |
+| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r18 |
+| RTL against final netlist | equal | equal (562 of 32,785 points on random cycles) | r18 |
+| Antennas | none | none | r18 |
 | Cells | about 36,000 planned | 89,886 after flat synthesis (corrected, specification 15.3) | r01 |
 | Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
-The figures are those of run r17 on commit 74d92a1, whose sign-off verdict
-is **SIGNOFF PASS**. One target of the specification stays missed: clk_smp's
-insertion delay at ss, which the project's own clock report checks (listed
-in signoff/pending). Run r17 carried an earlier build forward through
-several commits and is not one make command from a clean clone, so it is
-no release. Release 1.0 is run r15 (commit 64d3238, SIGNOFF OPEN), as the
-section Status below describes.
+The figures are those of run r18 (release 1.1, commit c705e21), one make
+command from a clean clone, whose sign-off verdict is **SIGNOFF PASS**. One
+target of the specification stays missed: clk_smp's insertion delay at ss,
+which the project's own clock report checks (listed in signoff/pending).
 
 ## Required tools
 
@@ -110,56 +107,46 @@ checks that had no planted fault.
 
 ## Status
 
-**Release 1.0** is commit 64d3238, built, signed off and handed off by run
-r15: one `make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`
+**Release 1.1** is commit c705e21, built, signed off and handed off by run
+r18: one `make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`
 and one `make handoff` from a clean clone with an empty build folder
-(runs/r15_release.rst). Its verdict is SIGNOFF OPEN: 27 checks pass, and the
-antenna and electrical checks are open under the pending rows of that
-commit. The own clock report fails at ss on insertion delay. The block is
-not signed off.
+(runs/r18_release.rst). Its verdict is **SIGNOFF PASS**: 29 checks pass,
+with no pin over slew or load and no net over the antenna ratio at any
+corner. Every own check passes except the clock report at ss, which fails on
+clk_smp's insertion delay, the one target of the specification that stays
+missed (signoff/pending).
 
 The RTL is frozen at commit 6c3dc4e, with one later change that the run r12
 setup report called for (specification, section 1).
 
-Closed at release 1.0: the specification, interface, review and integration
+Closed at release 1.1: the specification, interface, review and integration
 documents; the reference model and its vectors; the RTL at E = 8; the
 testbench (bit-exact against the model, block period 2,048), coverage and
 mutants above their bars; constraints of both modes; the flow from
-synthesis through scan stitching, band clock trunks and tree, repair,
-routing, antenna repair in rounds with a connectivity check after every
-incremental route, clock balance on extracted wires, the ECO setup, hold and
-scan-hold passes, and GDS; setup, hold and removal in both modes at every
-corner; skew within every domain and across every crossing at every corner;
-clock-pin slew; the rtl comparison; routing with no router marker;
-equivalence, structure, crossings, gate simulation, power, IR drop, DRC and
-LVS passing in sign-off; the crossing skew report; the phase of the divided
-clocks after reset; the scan shift with every SRAM deselected; the hand-off
-views and their read-back; CI in about 10 minutes.
+synthesis through scan stitching, a clock root and trunk for each band and
+the tree, repair, routing, antenna repair in rounds with a connectivity
+check after every incremental route, clock balance on extracted wires, the
+ECO setup, resize, hold and scan-hold passes, and GDS; setup, hold and
+removal in both modes at every corner; slew, load and antennas; skew within
+every domain and across every crossing at every corner; clk_blk and clk_eq
+insertion; clock-pin slew; the rtl comparison; routing with no router
+marker; equivalence, structure, crossings, gate simulation, power, IR drop,
+DRC and LVS passing in sign-off; the crossing skew report; the phase of the
+divided clocks after reset; the scan shift with every SRAM deselected; the
+hand-off views and their read-back; CI in about 10 minutes.
 
-Open at release 1.0 (run r15; the rows of signoff/pending at commit 64d3238):
+Open at release 1.1 (run r18; the row of signoff/pending at commit c705e21):
 
 | Miss | Figure at ss | Cause |
 |---|---|---|
-| Insertion delay, own clock report | clk_smp 4.190 ns (3.5), clk_blk 4.201 ns and clk_eq 4.139 ns (4.0); tt and ff pass | the trunk takes 2.60 to 3.16 ns against its 1.5 ns budget: one root drives both bands over 1.4 mm branches, and splits and crowded taps cost more per mm than single stages |
-| Slew | 332 pins over 0.75 ns at ss (worst 1.23 ns at the first trunk stage's inputs), 8 at tt, none at ff | the root net of both bands; 0.5 mm nets with 15 to 42 antenna diodes whose drivers the ECO setup pass did not size on extracted wires |
-| Load | u_chan.u_macro/dout1[0], 50.14 fF against 27.56 at every corner | its route runs about 0.5 mm where placement put its load beside the pin, so the repair stage did not buffer it |
-| Antennas | 9 nets, none into an SRAM | buffers of the clock balance (6) and ECO setup (3) passes, with no antenna repair after them |
+| Insertion delay, own clock report | clk_smp 3.909 ns (3.5); clk_blk 3.863 ns and clk_eq 3.855 ns meet 4.0; tt and ff pass | the trunk takes up to 2.82 ns against its 1.5 ns budget, after three trunk designs (runs r10, r12 and r17) |
 
-After release 1.0, main gives each band a clock root of its own, fits the
-placement estimates of clock wires to extraction, repairs slew and load on
-extracted wires in the ECO setup pass, and again by sizing alone in an ECO
-resize pass after it, and ends every ECO pass with antenna rounds. The global
-route stage allows overflow during its timing repair, which stood 2.5 hours
-in run r16, and takes the trunk's rule off during its antenna repair, which
-stopped with GRT-0183 in run r17.
-
-Run r17 (runs/r17_roots_run.rst) carried run r16's clean-clone build through
-these commits to commit 74d92a1 and gave **SIGNOFF PASS**: setup +0.065 ns at
-ss, hold +0.048 ns at ff, no pin over slew or load, no net over the antenna
-ratio, and clk_blk (3.863 ns) and clk_eq (3.855 ns) within their insertion
-limit. The own clock report still fails on clk_smp's insertion delay, 3.909
-ns against 3.5, after three trunk designs (runs r10, r12 and r17); the trunk
-takes up to 2.82 ns against its 1.5 ns budget. Run r17 is not one make
-command from a clean clone (its record lists the commits, the stages each
-ran, one content stamp whose date was set back by hand and a copy of the
-build), and make handoff was not run on it, so release 1.0's views stand.
+Release 1.0 (commit 64d3238, run r15) was SIGNOFF OPEN, with 332 pins over
+slew, one SRAM output over its load and 9 nets over the antenna ratio, and
+the insertion of all three clocks over its limit (runs/r15_release.rst).
+Release 1.1 gives each band a clock root of its own, fits the placement
+estimates of clock wires to extraction, repairs slew and load on extracted
+wires in the ECO setup pass and by sizing alone in an ECO resize pass after
+it, and ends every ECO pass with antenna rounds (runs r16 and r17). The
+checks that the project writes were each run once on a planted bad input
+(runs/checks_bad_inputs.rst).
