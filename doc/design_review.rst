@@ -166,9 +166,9 @@ against the ss, tt and ff Liberty views and the extracted wires of run r10.
        south ones (run r11, section 3), and balance pulled every branch up
        to the north ones.
      - high
-     - The root in the west column feeds one trunk per band, and each runs
-       east beside the row to its band's middle. No clock wire crosses the
-       row.
+     - Each band has a trunk that runs from the west column east beside
+       the row to its band's middle, and since run r17 a root of its own
+       beside the pin. No clock wire crosses the row.
      - Stage table of run r11 at ss on extracted wires; clock report of
        run r12, split into trunk and local parts.
    * - C2
