@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import fnmatch
+import os
 import re
 import sys
 
@@ -162,6 +163,11 @@ def check_chains(block, settings):
 
 def main(odb_path, settings_path):
     settings = read_settings(settings_path)
+
+    # read_db aborts the interpreter on a file it cannot open, before any
+    # handler here runs, so the database is looked for first.
+    if not os.path.isfile(odb_path) or not os.access(odb_path, os.R_OK):
+        raise FileNotFoundError(f"no readable database {odb_path}")
     db = odb.dbDatabase.create()
     if odb.read_db(db, odb_path) is None:
         raise RuntimeError(f"cannot read {odb_path}")

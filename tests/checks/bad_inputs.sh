@@ -159,10 +159,9 @@ if made floorplan "settings at 50 % utilization" flow/settings.mk "$logs/utiliza
   judge floorplan "settings at 50 % utilization" "$logs/utilization.log" "^FAIL +starting utilization"
 fi
 
-# openroad stops in read_db, before the script's own message
 run "$logs/missing.log" $openroad -python -no_splash -exit scripts/check_floorplan.py \
     "$databases/missing.odb" flow/settings.mk
-judge floorplan "database missing" "$logs/missing.log" "^ERROR|iostream error"
+judge floorplan "database missing" "$logs/missing.log" "^ERROR +FileNotFoundError: no readable database"
 
 # ------------------------------------------------------------------------------
 #  Clock reports and crossing skew
