@@ -388,6 +388,18 @@ if made unit_test "regenerator lanes start on tap E-2" rtl/fde_regenerator.sv "$
   judge span_test "regenerator lanes start on tap E-2" "$logs/span.log" "^SPAN FAIL"
 fi
 
+# The word error only feeds the noise predictor, so only the span runs with
+# NP_COEF written can see it.
+copy_repo "$output/repo_slicer"
+sed -e "s/17'(sample\[part\]) + 17'sd4096 : 17'(sample\[part\]) - 17'sd4096;/17'(sample[part]) + 17'sd4097 : 17'(sample[part]) - 17'sd4095;/" \
+    rtl/fde_slicer.sv > "$output/repo_slicer/rtl/fde_slicer.sv"
+if made unit_test "slicer word error one LSB larger" rtl/fde_slicer.sv "$output/repo_slicer/rtl/fde_slicer.sv"; then
+  run "$logs/unit_slicer.log" bash -c "cd '$output/repo_slicer' && $python -m pytest -q -p no:cacheprovider tests/unit/slicer"
+  judge unit_test "slicer word error one LSB larger" "$logs/unit_slicer.log" "^FAILED tests/unit/slicer"
+  run "$logs/span_slicer.log" bash -c "cd '$output/repo_slicer' && $python tests/span/run_span.py"
+  judge span_test "slicer word error one LSB larger" "$logs/span_slicer.log" "^SPAN FAIL: E = 8, noise prediction on"
+fi
+
 # ------------------------------------------------------------------------------
 #  Summary
 # ------------------------------------------------------------------------------

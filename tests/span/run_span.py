@@ -12,6 +12,13 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import fde_model  # noqa: E402
+import generate_vectors  # noqa: E402
+
+# noise predictor of the modchange set (c1 to c4, Q1.6)
+PREDICTION_COEFS = fde_model.pack_coefs(40, -12, 6, -3)
 
 
 def fail(message):
@@ -61,20 +68,46 @@ def run_span(span, build, verilator, seconds):
     if result.returncode != 0:
         fail(f"E = {span}: Verilator build failed, see {log}")
 
-    # run
+    # noise prediction off, committed set
     binary = folder / "obj/Vstint_fde_tb"
+    run_bench(binary, f"span{span}", ROOT, folder / "run.log", f"E = {span}, noise prediction off", seconds)
+
+    # noise prediction on, set written from the model
+    name = predicted_set(span, folder / "predicted")
+    run_bench(binary, name, folder / "predicted", folder / "run_predicted.log",
+              f"E = {span}, noise prediction on (NP_COEF 0x{PREDICTION_COEFS:08x})", seconds)
+
+
+def predicted_set(span, folder):
+    """The span set's link and blocks with NP_COEF written ahead of block 0."""
+    committed = [item for item in generate_vectors.vector_sets() if item.name == f"span{span}"]
+    if len(committed) != 1:
+        fail(f"E = {span}: the generator has no set span{span}")
+    base = committed[0]
+    name = f"span{span}_predicted"
+    vector_set = generate_vectors.VectorSet(name, span, base.block_count, base.seed, base.esn0_db,
+                                            [(0, 0x008, PREDICTION_COEFS)])
+    generate_vectors.write_set(vector_set, folder / "tests/cases" / name)
+    return name
+
+
+def run_bench(binary, vector_set, directory, log, label, seconds):
+    # The bench reads its vectors from tests/cases/ under its working
+    # directory, so a set written to the build folder is run from there.
     try:
-        result = subprocess.run([str(binary), "+test=main", f"+set=span{span}"], cwd=ROOT,
+        result = subprocess.run([str(binary), "+test=main", f"+set={vector_set}"], cwd=directory,
                                 capture_output=True, text=True, timeout=seconds)
     except subprocess.TimeoutExpired:
-        fail(f"E = {span}: run timed out after {seconds} s")
-    (folder / "run.log").write_text(result.stdout + result.stderr)
+        fail(f"{label}: run timed out after {seconds} s")
+    log.write_text(result.stdout + result.stderr)
     lines = [line for line in result.stdout.splitlines() if line.startswith("BENCH ")]
     if result.returncode != 0 or not lines or lines[-1] != "BENCH PASS":
         tail = "\n".join(result.stdout.splitlines()[-5:])
-        fail(f"E = {span}: bench did not pass\n{tail}")
+        fail(f"{label}: bench did not pass\n{tail}")
     transfers = [line for line in result.stdout.splitlines() if "output transfers checked" in line]
-    print(f"E = {span}: BENCH PASS, {transfers[-1].strip() if transfers else 'no transfer count printed'}")
+    if not transfers:
+        fail(f"{label}: no transfer count printed")
+    print(f"{label}: BENCH PASS, {transfers[-1].strip()}")
 
 
 def main():
@@ -91,7 +124,7 @@ def main():
         if not (ROOT / f"tests/cases/span{span}/expected.hex").is_file():
             fail(f"no vector set span{span}")
         run_span(span, ROOT / arguments.build, verilator, arguments.seconds)
-    print(f"{len(spans)} passed, 0 failed")
+    print(f"{2 * len(spans)} passed, 0 failed")
 
 
 if __name__ == "__main__":
