@@ -101,11 +101,13 @@ def lef_pins(path):
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"rects": [], "antenna": {}, "use": None}
+                pins[pin] = {"rects": [], "antenna": {}, "use": None, "direction": None}
             elif pin and words[0] == "END" and words[1:2] == [pin]:
                 pin = None
             elif pin and words[0] == "USE":
                 pins[pin]["use"] = words[1]
+            elif pin and words[0] == "DIRECTION":
+                pins[pin]["direction"] = words[1]
             elif pin and words[0].startswith("ANTENNA"):
                 pins[pin]["antenna"][words[0]] = float(words[1])
             elif pin and words[0] == "LAYER":
@@ -113,6 +115,47 @@ def lef_pins(path):
             elif pin and words[0] == "RECT":
                 pins[pin]["rects"].append((layer, *map(float, words[1:5])))
     return size, pins
+
+
+def netlist_ports(path):
+    """Direction of every port bit of the first module."""
+    with open(path) as netlist:
+        text = netlist.read()
+    header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);(.*?)\bendmodule\b", text, re.S)
+    if header is None:
+        raise ValueError(f"{os.path.basename(path)}: no module found")
+    ports = {}
+    for kind, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);",
+                                            header.group(2), re.M):
+        for name in (word.strip() for word in names.split(",")):
+            if msb:
+                step = -1 if int(msb) >= int(lsb) else 1
+                for bit in range(int(msb), int(lsb) + step, step):
+                    ports[f"{name}[{bit}]"] = kind
+            else:
+                ports[name] = kind
+    return ports
+
+
+def check_lef_pins(handoff):
+    """The abstract's signal pins are the netlist's ports, with their directions."""
+    started = time.time()
+    _, pins = lef_pins(os.path.join(handoff, "stint_fde.lef"))
+    ports = netlist_ports(os.path.join(handoff, "stint_fde.v"))
+    signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    failures = []
+    missing = sorted(set(ports) - set(signals))
+    extra = sorted(set(signals) - set(ports))
+    if missing:
+        failures.append(f"{len(missing)} ports of the netlist without a pin, such as {' '.join(missing[:4])}")
+    if extra:
+        failures.append(f"{len(extra)} pins that are no port of the netlist, such as {' '.join(extra[:4])}")
+    turned = [name for name in sorted(set(ports) & set(signals))
+              if (signals[name]["direction"] or "").lower() != ports[name]]
+    if turned:
+        failures.append(f"{len(turned)} pins with another direction than the port, such as {' '.join(turned[:4])}")
+    findings = [f"{len(signals)} signal pins for {len(ports)} netlist ports"]
+    return time.time() - started, failures, findings
 
 
 def check_antennas(handoff):
@@ -131,10 +174,10 @@ def check_antennas(handoff):
             unused.append(name)
             if pin["antenna"]:
                 failures.append(f"{name} is connected to no cell but has antenna areas")
-        elif not pin["antenna"]:
+        elif not any(area > 0 for area in pin["antenna"].values()):
             bare.append(name)
     if bare:
-        failures.append(f"{len(bare)} connected pins without an antenna area, such as {' '.join(bare[:4])}")
+        failures.append(f"{len(bare)} connected pins without an antenna area above zero, such as {' '.join(bare[:4])}")
     covered = sum(1 for pin in pins.values() if pin["antenna"])
     findings = [f"antenna areas on {covered} signal pins; unused inputs {' '.join(unused)}"]
     return time.time() - started, failures, findings
@@ -323,6 +366,7 @@ def main():
         if "stint_fde.lef" not in missing:
             jobs.append(("stint_fde.lef", "openroad", pool.submit(check_lef, args.handoff, logs)))
         if not {"stint_fde.lef", "stint_fde.v"} & set(missing):
+            jobs.append(("stint_fde.lef pins", "python", pool.submit(check_lef_pins, args.handoff)))
             jobs.append(("stint_fde.lef antenna", "python", pool.submit(check_antennas, args.handoff)))
         if not {"stint_fde.lef", "stint_fde.gds"} & set(missing):
             jobs.append(("stint_fde.gds", "klayout", pool.submit(check_gds, args.handoff)))

@@ -336,6 +336,69 @@ if made check_handoff "crossing summary with a FAIL session" "$source_handoff/cr
   judge check_handoff "crossing summary with a FAIL session" "$handoff/failed_summary.log" "FAIL: .*crossing|crossing_skew.rpt +python +[0-9.]+ +FAIL"
 fi
 
+handoff_case lef_no_pin stint_fde.lef
+awk '/^ *PIN irq *$/ {skip = 1} !skip {print} skip && /^ *END irq *$/ {skip = 0}' \
+    "$source_handoff/stint_fde.lef" > "$handoff/lef_no_pin/stint_fde.lef"
+if made check_handoff "abstract without pin irq" "$source_handoff/stint_fde.lef" "$handoff/lef_no_pin/stint_fde.lef"; then
+  check_handoff lef_no_pin
+  judge check_handoff "abstract without pin irq" "$handoff/lef_no_pin.log" "FAIL: 1 ports of the netlist without a pin, such as irq"
+fi
+
+handoff_case antenna_zero stint_fde.lef
+sed -e '/^ *PIN s_axis_tvalid *$/,/^ *END s_axis_tvalid *$/ s/\(ANTENNA[A-Z]*AREA\) [0-9.]*/\1 0.0/' \
+    "$source_handoff/stint_fde.lef" > "$handoff/antenna_zero/stint_fde.lef"
+if made check_handoff "antenna areas of s_axis_tvalid at 0" "$source_handoff/stint_fde.lef" "$handoff/antenna_zero/stint_fde.lef"; then
+  check_handoff antenna_zero
+  judge check_handoff "antenna areas of s_axis_tvalid at 0" "$handoff/antenna_zero.log" \
+      "FAIL: 1 connected pins without an antenna area above zero, such as s_axis_tvalid"
+fi
+
+cat > "$handoff/unlabel.py" << 'EOF'
+import os
+
+import klayout.db
+
+layout = klayout.db.Layout()
+layout.read(os.environ["GDS_INPUT"])
+top = layout.top_cell()
+removed = 0
+for index in layout.layer_indexes():
+    shapes = top.shapes(index)
+    for shape in list(shapes.each(klayout.db.Shapes.STexts)):
+        if shape.text_string == os.environ["GDS_LABEL"]:
+            shapes.erase(shape)
+            removed += 1
+print(f"{removed} labels {os.environ['GDS_LABEL']} removed")
+
+# KLayout's context cell would be a second top cell.
+options = klayout.db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(os.environ["GDS_OUTPUT"], options)
+EOF
+handoff_case gds_no_label stint_fde.gds
+run "$handoff/gds_no_label.edit.log" env GDS_INPUT="$source_handoff/stint_fde.gds" \
+    GDS_OUTPUT="$handoff/gds_no_label/stint_fde.gds" GDS_LABEL=irq $python "$handoff/unlabel.py"
+if made check_handoff "GDS without the label of irq" "$source_handoff/stint_fde.gds" "$handoff/gds_no_label/stint_fde.gds"; then
+  check_handoff gds_no_label
+  judge check_handoff "GDS without the label of irq" "$handoff/gds_no_label.log" \
+      "FAIL: 1 pins of the abstract without a label on their shape, such as \['irq'\]"
+fi
+
+handoff_case sdc_environment scan.sdc
+cp "$source_handoff/scan.sdc" "$handoff/sdc_environment/scan.sdc"
+echo 'set lib_folder $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib' >> "$handoff/sdc_environment/scan.sdc"
+if made check_handoff "scan.sdc reads PDK_ROOT" "$source_handoff/scan.sdc" "$handoff/sdc_environment/scan.sdc"; then
+  check_handoff sdc_environment
+  judge check_handoff "scan.sdc reads PDK_ROOT" "$handoff/sdc_environment.log" "FAIL: line [0-9]+ reads an environment variable"
+fi
+
+handoff_case sdc_unsigned func.sdc
+grep -v '^#  Written by' "$source_handoff/func.sdc" > "$handoff/sdc_unsigned/func.sdc"
+if made check_handoff "func.sdc without its generator line" "$source_handoff/func.sdc" "$handoff/sdc_unsigned/func.sdc"; then
+  check_handoff sdc_unsigned
+  judge check_handoff "func.sdc without its generator line" "$handoff/sdc_unsigned.log" "FAIL: no line names the generator"
+fi
+
 # ------------------------------------------------------------------------------
 #  Generated files, model and RTL tests
 # ------------------------------------------------------------------------------
