@@ -248,14 +248,25 @@ fi
 
 perl -0pe 's/(\\u_clocks\.phase\[1\]\S* +\([^;]*?)\.SCE\([^)]*\)/$1.SCE(1\x27b0)/' "$flow/final.v" > "$gate/sce_low.v"
 if made gate_scan "SCE of phase[1] tied low" "$flow/final.v" "$gate/sce_low.v"; then
-  run "$gate/sce_low.log" $python tests/gate/run_scan.py "$gate/sce_low.v" --build "$gate/scan_sce_low"
+  run "$gate/sce_low.log" $python tests/gate/run_scan.py "$gate/sce_low.v" --build "$gate/scan_sce_low" --jobs 3
   judge gate_scan "SCE of phase[1] tied low" "$gate/sce_low.log" "^SCAN ERROR: chain [0-7]"
 fi
 
 perl -0pe 's/(\\u_dec\.u_macro +\([^;]*?)\.csb1\([^)]*\)/$1.csb1(1\x27b0)/' "$flow/final.v" > "$gate/csb_low.v"
 if made gate_scan "csb1 of u_dec tied low" "$flow/final.v" "$gate/csb_low.v"; then
-  run "$gate/csb_low.log" $python tests/gate/run_scan.py "$gate/csb_low.v" --build "$gate/scan_csb_low"
+  run "$gate/csb_low.log" $python tests/gate/run_scan.py "$gate/csb_low.v" --build "$gate/scan_csb_low" --jobs 3
   judge gate_scan "csb1 of u_dec tied low" "$gate/csb_low.log" "^SRAM accesses during shift: [1-9]"
+fi
+
+# The latch becomes a buffer, so the chain keeps its length and only the
+# delayed branch shows the missing latch.
+perl -0pe 's{sky130_fd_sc_hd__dlxtn_\d+ (scan_lockup_3_0\s+)\(([^;]*?)\);}{my ($name, $body) = ($1, $2);
+    my ($d) = $body =~ /\.D\(([^)]*)\)/; my ($q) = $body =~ /\.Q\(([^)]*)\)/;
+    "sky130_fd_sc_hd__buf_1 $name(.A($d),\n    .X($q));"}e' "$flow/final.v" > "$gate/no_lockup.v"
+if made gate_scan "lockup latch scan_lockup_3_0 a buffer" "$flow/final.v" "$gate/no_lockup.v"; then
+  run "$gate/no_lockup.log" $python tests/gate/run_scan.py "$gate/no_lockup.v" --build "$gate/scan_no_lockup" --jobs 3
+  judge gate_scan "lockup latch scan_lockup_3_0 a buffer" "$gate/no_lockup.log" \
+      "^SCAN ERROR: chain 3: [0-9]+ flops traced, pattern back after"
 fi
 
 run "$gate/unstitched.log" $python tests/gate/run_scan.py "$flow/synth.v" --build "$gate/scan_unstitched"

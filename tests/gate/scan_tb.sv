@@ -114,6 +114,35 @@ module scan_tb;
   `include "sram_probes.vh"
 
   // --------------------------------------------------------------------------
+  // Branch delays
+  // --------------------------------------------------------------------------
+  // With unit delays every branch sees its edge within a few steps of the
+  // others, so a chain that changes branch without a lockup latch still
+  // shifts. A delay put on the gates of a branch (clk_smp, clk_eq, clk_blk)
+  // makes its flops capture late, and a chain then needs its latch wherever
+  // it enters that branch. Each delay must stay under half the period, where
+  // the latch opens again.
+  real branch_delay [3] = '{0.0, 0.0, 0.0};
+
+  `include "branch_delays.vh"
+
+  initial begin
+    real value;
+    if ($value$plusargs("delay_smp=%f", value)) branch_delay[0] = value;
+    if ($value$plusargs("delay_eq=%f", value)) branch_delay[1] = value;
+    if ($value$plusargs("delay_blk=%f", value)) branch_delay[2] = value;
+    for (int branch = 0; branch < 3; branch++) begin
+      if (branch_delay[branch] < 0.0 || branch_delay[branch] >= PERIOD / 2.0) begin
+        $display("SCAN ERROR: branch delay %0.3f ns outside 0 to %0.3f ns", branch_delay[branch], PERIOD / 2.0);
+        $finish;
+      end
+    end
+    delay_branches();
+    $display("branch delays: clk_smp %0.3f ns, clk_eq %0.3f ns, clk_blk %0.3f ns (%0d gates delayed)",
+             branch_delay[0], branch_delay[1], branch_delay[2], delayed_gates);
+  end
+
+  // --------------------------------------------------------------------------
   // Expected chains
   // --------------------------------------------------------------------------
   int length [CHAINS];
@@ -144,18 +173,25 @@ module scan_tb;
   // --------------------------------------------------------------------------
   // scan_in changes at the falling edge and scan_out is taken just before
   // the rising edge, so sent[t] is shifted in at edge t and seen[t] is the
-  // chain end before that edge.
+  // chain end before that edge. A delayed branch can hold the first flop of
+  // a chain, so scan_in changes that much later.
   logic [7:0]  sent [MAX_CYCLES];
   logic [7:0]  seen [MAX_CYCLES];
   logic [31:0] lfsr = 32'hACE1_2468;
   int          errors = 0;
+  real         input_lag;
 
   always #(PERIOD / 2.0) clk_smp = !clk_smp;
 
   initial begin
     #1.0;
+    input_lag = 0.0;
+    for (int branch = 0; branch < 3; branch++) begin
+      if (branch_delay[branch] > input_lag) input_lag = branch_delay[branch];
+    end
     for (int t = 0; t < cycles; t++) begin
       @(negedge clk_smp);
+      #(input_lag);
       lfsr    = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
       scan_in = lfsr[7:0] ^ lfsr[15:8] ^ lfsr[31:24];
       sent[t] = scan_in;
