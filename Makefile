@@ -171,6 +171,20 @@ check-final: $(FLOW_BUILD)/final.odb
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(FLOW_BUILD)/final.odb flow/settings.mk
 
 # ------------------------------------------------------------------------------
+#  Pictures
+# ------------------------------------------------------------------------------
+
+# Cells by unit with the data flow, and the clk_smp tree, from one database.
+PICTURE_ODB ?= $(FLOW_BUILD)/clock_tree.odb
+PICTURES    ?= runs
+
+.PHONY: pictures
+pictures: $(PICTURE_ODB)
+	@mkdir -p $(PICTURES)
+	$(OPENROAD) -python -no_splash -exit scripts/placement_units.py $(PICTURE_ODB) $(PICTURES)/placement_units.png
+	$(OPENROAD) -python -no_splash -exit scripts/clock_tree_picture.py $(PICTURE_ODB) $(PICTURES)/clock_tree.png
+
+# ------------------------------------------------------------------------------
 #  Continuous integration
 # ------------------------------------------------------------------------------
 
