@@ -498,6 +498,41 @@ ring, block 0's final decisions are not valid, the estimation of block 0 uses
 the word alone and makes the taps valid, the channel frame of block 2 is the
 first with valid taps, and block 3 is the first block sent to the output.
 
+10.4 Accesses per block
+-----------------------
+
+A port makes one access at each rising edge of its own clock at which it is
+selected, and it is selected at no other edge. The accesses follow from the
+frames and sweeps of sections 8 and 9 and are listed per block in the table
+below, with the values at E = 8 in parentheses.
+
+========  =============  ============  ===============  ==============================================
+Instance  Port 0 writes  Port 0 reads  Port 1 reads     Made by
+========  =============  ============  ===============  ==============================================
+u_ring    256            32            512              the block's samples, the estimator's word
+                                                        reads in phase 3, two forward frames
+u_freq    512            0             512              two forward frames, two weightings
+u_chan    256            0             256              the channel frame, the weight computer
+u_wgt     256            0             512              the weight computer, two weightings
+u_time    748            0             472 + E (480)    two inverse frames and 236 write-backs, the
+                                                        sweeps' 12 + E and 236 reads, 224 output reads
+u_dec     236 + E (244)  0             32 + E (40)      12 + E tentative and 224 final decisions, the
+                                                        estimator's reads of decisions 192-E to 223
+========  =============  ============  ===============  ==============================================
+
+The counts are those of a block that is sent and whose estimation uses its
+final decisions. A block equalized without valid weights makes no output
+reads, so u_time port 1 reads it 248 + E times, and its estimation reads no
+decisions from u_dec. The last block before the input stops is not
+estimated until a block follows, so its 32 ring reads and its decision reads
+wait for that block. Every sample accepted into a block is written to the
+ring, including those of a partial block that is discarded later, and a
+sample discarded outside a block is not written.
+
+Both ports of u_dly0 and u_dly1 are selected at every clk_smp edge after
+the sample side leaves reset, which makes 2,048 writes and 2,048 reads in
+each block period.
+
 11 Streams
 ==========
 
@@ -855,9 +890,16 @@ clk_smp from its tap's input, and buffers on that input balance the hclk flops
 with the others in scan mode without changing functional mode. That branch
 does not set the target, since it is timed in scan mode only.
 
-Insertion delay is measured from the block pin with the driving cell of the
-constraints on it (sky130_fd_sc_hd__buf_4), which adds about 0.12 ns ahead of
-the root at ss.
+Insertion delay is measured from the block pin. A register's latency is its
+clock arrival less the pin's own arrival at the same corner and derate, with
+the 5% late derate kept, and the crossing skew report counts its latencies
+in the same way. The driving cell that the constraints put on every input
+(sky130_fd_sc_hd__buf_4) stands for the chip's clock driver outside the
+block, so its delay is not part of the block's insertion. OpenSTA adds that
+delay on the arc from the port to the cells on the pin's net, so the pin's
+arrival is read at the inputs of those cells, which stand beside the pin.
+The driving cell's delay and the pin's input capacitance are given to
+integration as figures of their own (integration notes, section 5.3).
 
 16.4 Scan chains
 ----------------

@@ -45,18 +45,28 @@ set_propagated_clock [all_clocks]
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  source flow/tree_rc.tcl
   estimate_parasitics -placement
 }
+source scripts/pin_arrival.tcl
 
 # ------------------------------------------------------------------------------
 #  Latency of every flop
 # ------------------------------------------------------------------------------
 
 # The latency of a register is the arrival of its active clock edge, late and
-# early, measured from the clock's source at the block pin. Macros and the
-# clock gates are no flops and are left out.
+# early, less the arrival at the block pin of its clock's source at the same
+# corner and derate. hclk comes from its own pin, every other clock from
+# clk_smp. Macros and the clock gates are no flops and are left out.
 sta::worst_slack_cmd max
+set pin_times [dict create]
+proc pin_time {clock side} {
+  set port [expr {$clock eq "hclk" ? "hclk" : "clk_smp"}]
+  if {![dict exists $::pin_times $port $side]} {
+    dict set ::pin_times $port $side [expr {[pin_arrival $port $side rise] * 1e-9}]
+  }
+  return [dict get $::pin_times $port $side]
+}
 set latencies [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$pin instance]
@@ -68,7 +78,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     while {[$paths has_next]} {
       set path [$paths next]
       if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
-      set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+      set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise] - [pin_time $clock $side]}]
       dict set latencies $clock [get_full_name $pin] $side $time
     }
     $paths finish
@@ -85,6 +95,14 @@ if {[dict size $latencies] == 0} {
 set failures {}
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "clock tree of [file tail $::env(CLOCK_DB)], mode $mode, corner $corner, [expr {$::env(CLOCK_SPEF) eq "" ? "placement estimates" : "extracted parasitics"}]"
+puts $report "latencies from the block pin: the arrival at the pin, after the driving cell of the constraints, is subtracted"
+puts $report ""
+puts $report [format "%-10s %9s %9s %9s %9s" pin late_ns early_ns pins_pF wire_pF]
+dict for {port times} $pin_times {
+  lassign [pin_load $port] pins wire
+  puts $report [format "%-10s %9.3f %9.3f %9.4f %9.4f" $port [expr {[dict get $times max] * 1e9}] \
+    [expr {[dict get $times min] * 1e9}] $pins $wire]
+}
 puts $report ""
 puts $report [format "%-10s %7s %9s %9s %9s %9s %7s %7s" clock flops early_min late_max mean skew ins_lim skew_lim]
 set summary [dict create]
@@ -147,6 +165,7 @@ puts $report [format "%-10s %7s %9s %9s %9s %9s %9s %9s" clock tapped trunk_min 
   "late:trunk" "late:local"]
 set block [ord::get_db_block]
 set gate_arrival [dict create]
+set tap_parts [dict create]
 dict for {clock pins} $latencies {
   set trunk {}
   set local {}
@@ -170,7 +189,7 @@ dict for {clock pins} $latencies {
       while {[$paths has_next]} {
         set path [$paths next]
         if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> tap_clock]} {
-          set arrival [expr {[$path arrival] - [[sta::find_clock $tap_clock] time rise]}]
+          set arrival [expr {[$path arrival] - [[sta::find_clock $tap_clock] time rise] - [pin_time $tap_clock max]}]
         }
       }
       $paths finish
@@ -181,6 +200,8 @@ dict for {clock pins} $latencies {
     set late [dict get $times max]
     lappend trunk $arrival
     lappend local [expr {$late - $arrival}]
+    regexp {^clock_tap_[a-z]+_[0-9]+} $gate tap
+    dict lappend tap_parts $tap [list $arrival $late]
     if {$late > $latest} {
       set latest $late
       set latest_split [list $arrival [expr {$late - $arrival}]]
@@ -191,6 +212,20 @@ dict for {clock pins} $latencies {
     [expr {[tcl::mathfunc::min {*}$trunk] * 1e9}] [expr {[tcl::mathfunc::max {*}$trunk] * 1e9}] \
     [expr {[tcl::mathfunc::min {*}$local] * 1e9}] [expr {[tcl::mathfunc::max {*}$local] * 1e9}] \
     [expr {[lindex $latest_split 0] * 1e9}] [expr {[lindex $latest_split 1] * 1e9}]]
+}
+
+# the same parts for each tap, its extra drivers included, over all clocks
+puts $report ""
+puts $report [format "%-18s %9s %9s %9s %9s %9s %9s %9s" tap registers trunk_min trunk_max late_min late_max \
+  local_min local_max]
+foreach tap [lsort -dictionary [dict keys $tap_parts]] {
+  set trunk [lmap entry [dict get $tap_parts $tap] {lindex $entry 0}]
+  set late [lmap entry [dict get $tap_parts $tap] {lindex $entry 1}]
+  set local [lmap entry [dict get $tap_parts $tap] {expr {[lindex $entry 1] - [lindex $entry 0]}}]
+  puts $report [format "%-18s %9d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $tap [llength $late] \
+    [expr {[tcl::mathfunc::min {*}$trunk] * 1e9}] [expr {[tcl::mathfunc::max {*}$trunk] * 1e9}] \
+    [expr {[tcl::mathfunc::min {*}$late] * 1e9}] [expr {[tcl::mathfunc::max {*}$late] * 1e9}] \
+    [expr {[tcl::mathfunc::min {*}$local] * 1e9}] [expr {[tcl::mathfunc::max {*}$local] * 1e9}]]
 }
 
 # Across a crossing the skew is the widest spread of late latencies over the

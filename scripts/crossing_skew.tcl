@@ -67,15 +67,19 @@ if {$mode eq "scan"} {
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(CROSSING_SPEF)
+source scripts/pin_arrival.tcl
 
 # ------------------------------------------------------------------------------
 #  Latency of every register
 # ------------------------------------------------------------------------------
 
 # The late arrival of the edge that a register acts on (the opening edge of a
-# lockup latch), from the clock's source at the block pin. The SRAMs and the
-# clock gates are left out.
+# lockup latch), less the late arrival of that edge at the clk_smp pin, from
+# which every clock of the crossings comes. The SRAMs and the clock gates are
+# left out.
 sta::worst_slack_cmd max
+set pin_late [dict create rise [expr {[pin_arrival clk_smp max rise] * 1e-9}] \
+                          fall [expr {[pin_arrival clk_smp max fall] * 1e-9}]]
 set latencies [dict create]
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
@@ -97,7 +101,7 @@ foreach pin [all_registers -clock_pins] {
     set path [$paths next]
     if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} continue
     set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-    set time [expr {[$path arrival] - [[sta::find_clock $clock] time $source_edge]}]
+    set time [expr {[$path arrival] - [[sta::find_clock $clock] time $source_edge] - [dict get $pin_late $source_edge]}]
     if {![dict exists $latencies $pin] || $time > [lindex [dict get $latencies $pin] 1]} {
       dict set latencies $pin [list $clock $time]
     }
@@ -176,6 +180,8 @@ foreach from $branches {
 
 set report [open $::env(CROSSING_REPORT) w]
 puts $report "crossing skew of [file tail $::env(CROSSING_DB)], mode $mode, corner $corner, [file tail $::env(CROSSING_SPEF)]"
+puts $report [format "latencies from the clk_smp pin, whose late arrival after the driving cell is %.3f ns (rise) and %.3f ns (fall)" \
+  [expr {[dict get $pin_late rise] * 1e9}] [expr {[dict get $pin_late fall] * 1e9}]]
 if {$mode eq "scan"} {
   puts $report "clk_scan split by clock branch; clk_smp is the branch of no divided clock"
 }
