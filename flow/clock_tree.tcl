@@ -78,62 +78,14 @@ set pin_x [[[$block findBTerm clk_smp] getBBox] xMax]
 set pin_y [[[$block findBTerm clk_smp] getBBox] yCenter]
 set root_x [expr {$pin_x + 30 * $dbu}]
 
-# Each band has a root and a trunk of its own. The trunk runs from the west
-# column to its band and east along it to the middle of the strip, so that no
-# clock wire crosses the macro row, and divides there with equal wire into
-# eight taps: a stage to each side, then two levels of halving. Where the
-# trunk branches, each branch gets a driver of its own beside the other.
-# Every tap sees the same number of inverters, which must be even. The roots
-# are buffers, whose small inputs keep the load on the block pin low, and so
-# are the taps, whose small inputs keep the load of a crowded tap's extra
-# drivers low.
 set parallel $::env(CLOCK_TRUNK_PARALLEL)
 set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)]
 set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)]
-set end_inverters [expr {3 + [string match *inv* [$root_master getName]] + [string match *inv* [$tap_master getName]]}]
 set taps {}
-foreach band {south north} {
-  set y $band_y($band)
-  # Each band has a root of its own beside the pin. One root for both bands
-  # drove two 1.4 mm branches and seven trunk inputs, which it reached with a
-  # slew of 1.2 ns at ss on run r14's extracted wires.
-  set offset [expr {$y > $pin_y ? 5 : -5}]
-  set net [trunk_stage clock_root_$band $root_x [expr {$pin_y + $offset * $dbu}] $port_net 1 $root_master]
-  set path [distance $root_x $pin_y $core_middle $y]
-  set repeaters [expr {int(ceil(double($path) / $spacing)) - 1}]
-  if {($repeaters + $end_inverters) % 2} {
-    incr repeaters
-  }
-  set drop [expr {abs($pin_y - $y)}]
-  set direction [expr {$y > $pin_y ? 1 : -1}]
-  for {set index 1} {$index <= $repeaters} {incr index} {
-    set along [expr {double($path) * $index / ($repeaters + 1)}]
-    if {$along <= $drop} {
-      set x $root_x
-      set stage_y [expr {$pin_y + $direction * $along}]
-    } else {
-      set x [expr {$root_x + ($along - $drop)}]
-      set stage_y $y
-    }
-    set net [trunk_stage clock_${band}_trunk_$index $x $stage_y $net $parallel]
-  }
 
-  foreach side {west east} sign {-1 1} {
-    set level1_x [expr {$core_middle + $sign * $width / 4}]
-    set root_side [trunk_stage clock_${band}_root_$side $core_middle $y $net $parallel]
-    foreach sign2 {-1 1} index2 {0 1} {
-      set level1 [trunk_stage clock_${band}_${side}_1_$index2 $level1_x $y $root_side]
-      set level2_x [expr {$level1_x + $sign2 * $width / 8}]
-      foreach sign3 {-1 1} index3 {0 1} {
-        set level2 [trunk_stage clock_${band}_${side}_2_${index2}_$index3 $level2_x $y $level1]
-        set tap_x [expr {$level2_x + $sign3 * $width / 16}]
-        set tap_index [llength [lsearch -all -index 0 $taps $band]]
-        set tap [trunk_stage clock_tap_${band}_$tap_index $tap_x $y $level2 1 $tap_master]
-        lappend taps [list $band $tap_index $tap_x $y $tap]
-      }
-    }
-  }
-}
+# The trunk of each band is built to the shape that the settings name, and
+# gives the list of taps.
+source flow/clock_$::env(CLOCK_TREE_SHAPE).tcl
 
 # ------------------------------------------------------------------------------
 #  Sinks to taps
@@ -175,6 +127,10 @@ set hclk_mux [$block findInst u_clocks.u_hclk_mux.u_cell]
 set groups [dict create]
 foreach iterm $sinks {
   if {[$iterm getInst] in [list $gates(clk_eq) $gates(clk_blk)]} continue
+  if {[$iterm getInst] eq $hclk_mux && [info exists hclk_tap_net]} {
+    $iterm connect $hclk_tap_net
+    continue
+  }
   if {[$iterm getInst] eq $hclk_mux} {
     lassign [nearest_tap $iterm] band tap_index
     foreach entry $taps {
@@ -363,7 +319,14 @@ foreach gate $branch_gates {
     lappend members $iterm
   }
   if {![llength $members]} continue
-  foreach cluster [clusters $members $::env(CLOCK_LEAF_SIZE) $::env(CLOCK_LEAF_SPAN)] {
+  # A gate into eight leaves took 0.7 ns at ss and one into two 0.39 ns, so
+  # a spread group is split by count alone rather than into more leaves.
+  set leaf_clusters [clusters $members $::env(CLOCK_LEAF_SIZE) $::env(CLOCK_LEAF_SPAN)]
+  if {[llength $leaf_clusters] > $::env(CLOCK_GATE_LEAVES)} {
+    set size [expr {int(ceil(double([llength $members]) / $::env(CLOCK_GATE_LEAVES)))}]
+    set leaf_clusters [clusters $members $size 1e9]
+  }
+  foreach cluster $leaf_clusters {
     set name clock_leaf_$leaf_count
     incr leaf_count
     set leaf [odb::dbInst_create $block $leaf_master $name]
@@ -460,14 +423,12 @@ clock_tree_synthesis -clk_nets [list [$hclk_net getName]] \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -apply_ndr none -repair_clock_nets
 
 # ------------------------------------------------------------------------------
-#  Balance
+#  Tap padding
 # ------------------------------------------------------------------------------
 
-# The local trees differ in depth, and the tree builder does not balance them
-# against each other. Delay cells ahead of each branch gate bring the mean
-# latency of its flops up to that of the slowest branch. In scan mode the hclk
-# registers take clk_smp through the mux, so the mux's test input is delayed
-# in the same way, which leaves functional mode untouched.
+# A branch is a gate's clock input with the flops below it. In scan mode the
+# hclk registers take clk_smp through the mux, so its test input is a branch
+# too.
 set_propagated_clock [all_clocks]
 
 set branches {}
@@ -479,6 +440,123 @@ foreach gate $branch_gates {
 }
 lappend branches [list [$hclk_mux getName]/A1 [flops_below [[$hclk_mux findITerm X] getNet]]]
 
+# On a spine the near taps arrive up to a nanosecond before the far one. Each
+# tap is delayed by pairs of inverters ahead of all its drivers until its
+# latest branch reaches the latest branch of the tree, so that a few cells
+# shared by all its gates make up the gap and track the spine's inverters
+# from ss to ff. A round inserts a little less than the gap, measured again
+# in the next.
+proc tap_of {input} {
+  regexp {^(.*)/([^/]+)$} $input -> inst_name pin_name
+  set iterm [[$::block findInst $inst_name] findITerm $pin_name]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {![regexp {^clock_tap_((north|south)_[0-9]+|hclk)} [$driver getName] -> key]} {
+    error "branch $input is driven by [$driver getName], not by a tap"
+  }
+  return $key
+}
+
+# the tap's drivers on a net: the tap, its extra drivers and their parallel
+# cells
+proc tap_drivers {net key} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp "^clock_tap_${key}(_\[0-9\]+)?(_parallel_\[0-9\]+)?\$" [[$iterm getInst] getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# A tap's chain starts at its spine stub. New pairs go in at that end, so
+# that the stage into the tap's drivers stays a strong one: the polarity
+# inverter, or on a tap without one the second cell of its first pair.
+proc pad_pair {key} {
+  set tap [$::block findInst clock_tap_$key]
+  set polarity [$::block findInst clock_tap_${key}_polarity]
+  set index 0
+  while {[$::block findInst clock_pad_${key}_$index] ne "NULL"} {
+    incr index
+  }
+  if {$index > 0} {
+    set head [list [[$::block findInst clock_pad_${key}_[expr {$index - 2}]] findITerm A]]
+  } elseif {$polarity ne "NULL"} {
+    set head [list [$polarity findITerm A]]
+  } else {
+    set head [tap_drivers [[$tap findITerm A] getNet] $key]
+  }
+  set net [[lindex $head 0] getNet]
+  lassign [$tap getLocation] x y
+  foreach step {0 1} {
+    set name clock_pad_${key}_[expr {$index + $step}]
+    set master $::pad_master
+    if {$index == 0 && $step == 1 && $polarity eq "NULL"} {
+      set master $::polarity_master
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {$x - ($index + $step + 1) * [$::pad_master getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+  }
+  foreach iterm $head {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
+  set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
+  set pad_delay $::env(CLOCK_PAD_DELAY)
+  set branch_tap [dict create]
+  foreach branch $branches {
+    dict set branch_tap [lindex $branch 0] [tap_of [lindex $branch 0]]
+  }
+  for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set means [branch_means $branches $hclk_mux]
+    set target [balance_target $means]
+    set latest [dict create]
+    foreach entry $means {
+      lassign $entry input mean
+      set key [dict get $branch_tap $input]
+      if {![dict exists $latest $key] || $mean > [dict get $latest $key]} {
+        dict set latest $key $mean
+      }
+    }
+    set pairs 0
+    dict for {key mean} $latest {
+      set count [expr {int(($target - $mean) / (1.15 * $pad_delay))}]
+      if {$round == 0} {
+        puts [format "tap %-10s latest branch %6.3f ns, %2d pairs" $key $mean [expr {max($count, 0)}]]
+      }
+      for {set pair 0} {$pair < $count} {incr pair} {
+        pad_pair $key
+        incr pairs
+      }
+    }
+    puts "padding round $round: target [format %.3f $target] ns, $pairs inverter pairs"
+    if {!$pairs} break
+  }
+  global_connect
+}
+
+# ------------------------------------------------------------------------------
+#  Balance
+# ------------------------------------------------------------------------------
+
+# The local trees differ in depth, and the tree builder does not balance them
+# against each other. Delay cells ahead of each branch gate bring the mean
+# latency of its flops up to that of the slowest branch, and on a spine take
+# up what the tap padding leaves. The mux's test input is delayed in the same
+# way, which leaves functional mode untouched.
 set added 0
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
@@ -514,6 +592,16 @@ foreach inst [$block getInsts] {
     incr clock_cells
   }
 }
-puts "trunk stages [llength $trunk_nets], gate nets [llength $gate_nets], clock cells $clock_cells"
+set most_leaves 0
+foreach gate $branch_gates {
+  set leaves 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[string match clock_leaf_* [[$iterm getInst] getName]]} {
+      incr leaves
+    }
+  }
+  set most_leaves [expr {max($most_leaves, $leaves)}]
+}
+puts "trunk stages [llength $trunk_nets], gate nets [llength $gate_nets], clock cells $clock_cells, at most $most_leaves leaves on a gate"
 
 save_stage

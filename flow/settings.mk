@@ -80,7 +80,12 @@ export SCAN_LOCKUP_CELL     = sky130_fd_sc_hd__dlxtn_1
 #  Clock tree
 # ------------------------------------------------------------------------------
 
+# shape of the trunk of each band: htree (band trunk into a balanced H) or
+# spine (one straight spine with the taps on stubs)
+export CLOCK_TREE_SHAPE     = spine
 export CLOCK_ROOT_CELL      = sky130_fd_sc_hd__clkbuf_16
+# buffers side by side in the root of a spine
+export CLOCK_ROOT_PARALLEL  = 2
 export CLOCK_TAP_CELL       = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_CELL     = sky130_fd_sc_hd__clkinv_16
 # longest trunk wire (um) between two stages, and cells side by side in each
@@ -90,6 +95,18 @@ export CLOCK_TRUNK_PARALLEL = 2
 # output slew (ns) at ss that widens a trunk stage, and its most cells
 export CLOCK_TRUNK_SLEW     = 0.22
 export CLOCK_TRUNK_LIMIT    = 4
+# Spine: stages (even), the taps on the last stage and the gap (um) left
+# between that stage and the first of them; the inverter ahead of a tap
+# behind an odd number of stages;
+# the inverter of the pairs that pad a tap, the delay (ns) of a pair at ss
+# and the most rounds.
+export CLOCK_SPINE_STAGES   = 4
+export CLOCK_SPINE_LAST_TAPS = 3
+export CLOCK_SPINE_END_GAP  = 100
+export CLOCK_POLARITY_CELL  = sky130_fd_sc_hd__clkinv_16
+export CLOCK_PAD_CELL       = sky130_fd_sc_hd__clkinv_4
+export CLOCK_PAD_DELAY      = 0.2
+export CLOCK_PAD_ROUNDS     = 5
 export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_TIE_CELL       = sky130_fd_sc_hd__conb_1
 export CLOCK_TREE_BUFFERS   = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -125,6 +142,8 @@ export CLOCK_CLUSTER_DIAMETER = 60
 export CLOCK_TAP_LOADS      = 12
 export CLOCK_LEAF_CELL      = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SIZE      = 20
+# most leaf buffers on one branch gate
+export CLOCK_GATE_LEAVES    = 4
 # widest cluster (um, width and height together) of a leaf and of a gate
 export CLOCK_LEAF_SPAN      = 120
 export CLOCK_GROUP_SPAN     = 200
