@@ -211,3 +211,67 @@ against the ss, tt and ff Liberty views and the extracted wires of run r10.
      - Hold in both modes at ff and skew at ff of run r12, and of run r13,
        the first in which the balance pass on extracted wires and the hold
        passes after it ran (hold +0.002 ns, skew 0.135 ns at ff).
+
+5 Clock plan revision 2
+=======================
+
+Release 1.1 missed the clk_smp insertion limit at ss after three trees built
+as a balanced H per band, and the clock plan was revised for a spine per
+band with the balance at the taps, and for insertion counted from the pin. A
+reading of that revision against the requirements and the ss and ff Liberty
+views gave cases C6 and C7 below, and C8 records the change of the insertion
+reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C6
+     - The revision balanced only clk_smp, clk_eq and clk_blk. In scan mode
+       the hclk registers take clk_smp through the hclk mux (about 0.5 ns at
+       ss) and their own tree (about 0.85 ns), about 1.35 ns against
+       3.15 ns for every other register. Shift paths join the two groups
+       (configuration registers into the snapshot registers, handshake flops
+       into the synchronizers' first stages), and a scan flop's D input is
+       held whatever scan_en is, so hold at ff would miss by 0.3 to 0.7 ns
+       on several hundred paths.
+     - high
+     - The hclk mux takes clk_smp from a tap of its own on the root net of
+       its band, padded like every other tap to the latest branch. The hclk
+       registers are in the scan-mode balance and clock report. In
+       functional mode hclk comes from its own pin.
+     - Scan-mode clock reports of the trial trees at ss, tt and ff
+       (run r20); scan-mode hold at ff and the clock reports of the full
+       run.
+   * - C7
+     - A budget of 3.15 ns counted the root, tap and local parts too low. At
+       0.25 ns/mm the spine takes 1.35 ns, one clkbuf_16 root into 1.25 to
+       1.5 mm of wire reaches 0.38 to 0.45 ns of slew, the far tap takes
+       0.36 to 0.39 ns, three tap inputs and stubs add 0.049 pF a stage, and
+       the local part was measured up to 1.26 ns. With the residue that
+       gives 3.1 to 3.46 ns, and 3.56 ns with a polarity inverter at the far
+       tap.
+     - medium
+     - Budget of 2.0 ns to the far tap with a root of two clkbuf_16 and the
+       taps' load counted, 1.1 ns local with at most four leaves a gate,
+       0.2 ns of spread, 3.3 ns in all. The stages are placed so that the
+       farthest taps need no polarity inverter, and the spine runs on met3.
+     - Trial trees at the clock tree stage, trunk and local parts per tap
+       (run r20); clock reports of the full run.
+   * - C8
+     - The clock report counted insertion from the clock's ideal source,
+       through the driving cell that the constraints put on the port. That
+       cell stands for the chip's clock driver, outside the block, and adds
+       about 0.12 ns at ss to every register, so the report read more than
+       the block's own insertion from the pin.
+     - medium
+     - The clock and crossing skew reports subtract the pin's own arrival
+       at the same corner and derate. The driving cell's delay and the
+       pin's load are given to integration as figures of their own.
+     - Both reports on the routed build of release 1.1, before and after
+       the change (run r19).

@@ -328,32 +328,34 @@ hclk.
 5.2 Clock structure
 -------------------
 
-flow/clock_tree.tcl builds the clk_smp tree by hand. Each band has a root
-of its own, a sky130_fd_sc_hd__clkbuf_16 30 um east of the clk_smp pin at
-mid-height of the west edge, which feeds that band's trunk. Each trunk runs
-from the west column into its band and east beside the macro row to the
-middle of the strip, so that no clock wire crosses the row, and divides there
-with equal wire into eight taps: a stage to each side, then two levels of
-halving. Trunk stages stand no more than 1.5 mm apart and are two
-sky130_fd_sc_hd__clkinv_16 side by side, widened to up to four cells where
-the output slew at ss would pass 0.22 ns. Where the trunk branches, each
-branch has a driver of its own. The taps are clkbuf_16, and every tap sees
-the same even number of inverters from the pin, so that the clock is not
-inverted. The trunk is routed on met3 and met4 with double width and spacing.
-Release 1.0 had one root for both bands (runs/r16_roots_and_eco.rst).
+flow/clock_tree.tcl builds the clk_smp tree by hand (Stint-FDE
+specification, section 16.3). Each band has a root of two
+sky130_fd_sc_hd__clkbuf_16 side by side, 30 um east of the clk_smp pin at
+mid-height of the west edge, and one straight spine along the band's centre
+line of four stages of two to four sky130_fd_sc_hd__clkinv_16 side by side,
+about 0.93 mm apart. No clock wire crosses the macro row. Eight clkbuf_16
+taps per band stand on the spine's line at equal intervals, and a tap behind
+an odd number of stages has an inverter ahead of it, so that the clock is
+not inverted. The last stage carries the three farthest taps, and every
+other tap is delayed to their arrival by pairs of inverters. The spine and
+the taps' outputs are routed on met3 and met4 with double width and
+spacing. The tree is drawn over the outline in runs/clock_tree.png.
+Releases 1.0 and 1.1 built each band's trunk as a balanced H into the
+eight taps instead (flow/clock_htree.tcl).
 
 Every register sits behind a branch gate fed by its tap. A divided clock's
 gate is cloned for each group of its registers and keeps the original's
 enable. The free clk_smp groups get the same gate cell with its enable tied
-high, so that all three clocks see the same insertion delay. Each gate drives one
-level of sky130_fd_sc_hd__clkbuf_16 leaf buffers, and the SRAM clock pins
-have gates of their own. The hclk registers get a local tree behind the
+high, so that all three clocks see the same insertion delay. Each gate drives
+at most four sky130_fd_sc_hd__clkbuf_16 leaf buffers, and the SRAM clock
+pins have gates of their own. The hclk registers get a local tree behind the
 multiplexer. Clock buffers (clkbuf_1 and clkbuf_2) ahead of the branch
 gates then bring the mean latency of each branch up to that of the slowest
 functional one, on placement estimates at the tree and again on extracted
-wires after routing. In scan mode the hclk registers are balanced by clock
-buffers on the multiplexer's clk_smp input, which leaves functional hclk
-untouched.
+wires after routing. In scan mode the multiplexer takes clk_smp from a tap
+of its own on the root net of its band, padded like the others, so the hclk
+registers are balanced with every other register in scan mode. Functional
+hclk is not affected.
 
 5.3 Insertion delay and skew
 ----------------------------

@@ -846,49 +846,78 @@ skew across a crossing         0.6 ns between the flops that a path between
                                clk_smp, clk_eq and clk_blk joins
 =============================  ==============================================
 
-clk_smp enters at mid-height of the west edge, where each band has a
-sky130_fd_sc_hd__clkbuf_16 root of its own beside the pin, which feeds that
-band's trunk. (One root for both bands drove two 1.4 mm branches and seven
-trunk inputs, and reached them with a slew of 1.2 ns at ss in run r14.) Each
-trunk runs
-from the west column into its band and east beside the macro row to the
-middle of the strip, so that no clock wire crosses the row, and divides there
-with equal wire into eight taps: a stage to each side, then two levels of
-halving. Stages stand no more than 1.5 mm apart. A stage of a band trunk is
-two sky130_fd_sc_hd__clkinv_16 side by side on one input and one output net,
-and any stage whose output slew at ss_100C_1v60 exceeds 0.22 ns is widened up
-to four cells. Wherever the trunk branches, each branch has a driver of its
-own beside the other. The taps are clkbuf_16, and every tap sees the same
-even number of inverters. The trunk routes on met3 and met4 with double width
-and spacing.
+clk_smp enters at mid-height of the west edge. Each band has a root of two
+sky130_fd_sc_hd__clkbuf_16 side by side beside the pin and one straight
+spine along the band's centre line, and no clock wire crosses the macro row.
+The tree is drawn over the outline in runs/clock_tree.png, and the units
+that it serves in runs/placement_units.png (both made by make pictures).
 
-The trunk is driver-limited. A single clkinv_16 stage costs about 0.35 ns/mm
-at ss and a stage into a split about 0.46 ns/mm, while the wire takes 8 to
-18% of a stage (run r11). The roots and the taps are buffers because their
-small inputs keep the load on the block pin, and on the stage ahead of a
-crowded tap's extra drivers, low.
+==================  ========================================================
+Part                Build
+==================  ========================================================
+root                two clkbuf_16 on one input and one output net, 30 um
+                    east of the pin, widened up to four cells where the
+                    output slew at ss_100C_1v60 exceeds 0.22 ns
+spine               four stages of two sky130_fd_sc_hd__clkinv_16 side by
+                    side, widened in the same way, evenly spaced from the
+                    root to 100 um short of the band's sixth tap (about
+                    0.93 mm apart); no stage drives a split
+taps                eight clkbuf_16 per band at the middles of eight equal
+                    parts of the core's width, each on the spine's line, so
+                    that its stub is a few micrometres long; a tap behind an
+                    odd number of stages has a clkinv_16 ahead of it
+last stage          carries the three farthest taps, which need no polarity
+                    inverter
+padding             pairs of sky130_fd_sc_hd__clkinv_4 between the spine and
+                    a tap, shared by all its drivers
+branch gates        sdlclkp_4, each into at most four clkbuf_16 leaves
+==================  ========================================================
+
+The spine is driver-limited, and its delay per millimetre barely depends on
+the spacing (run r11). The last stage stands before the last three taps
+rather than the last one, because a far tap behind a polarity inverter was
+the latest of the tree (run r20). The taps farthest from the pin set the
+latency, and every other tap is padded up to them. A tap gets pairs of
+inverters until its latest branch reaches the latest branch of the tree, so
+that a few cells shared by all its gates make up the gap and track the
+spine's inverters from ss to ff. New pairs go in at the spine's end of the
+chain, so the stage into the tap's drivers stays a strong cell.
 
 Every flop sits behind one clock gate cell (sky130_fd_sc_hd__sdlclkp_4) fed by
 the tap nearest it in its band. The gates of clk_eq and clk_blk are cloned
 for every group of their flops and keep the enables of the originals. The
 free clk_smp groups get the same cell with its enable tied high, so that the
 three clocks see the same gate delay. A group holds at most 36 flops within
-200 um, and larger groups are halved by location until they fit, since a gate
-into eight leaves took 0.7 ns at ss. Each gate drives one level of
-sky130_fd_sc_hd__clkbuf_16 leaf buffers, each serving at most 20 flops of a
-compact cluster. The SRAM clock pins have gates of their own, so that no gate
-mixes macros and flops. A tap with more than 12 gates gets further drivers
-beside it, each serving a compact part of its gates. The tree builder builds
-only the hclk tree below the hclk mux.
+200 um, and larger groups are halved by location until they fit. Each gate
+drives one level of sky130_fd_sc_hd__clkbuf_16 leaf buffers, each serving
+at most 20 flops of a compact cluster, and at most four leaves, since a gate
+into eight leaves took 0.7 ns at ss and one into two 0.39 ns. A group whose
+flops would need more leaves is split by count alone. The SRAM clock pins
+have gates of their own, so that no gate mixes macros and flops. A tap with
+more than 12 gates gets further drivers beside it, each serving a compact
+part of its gates. The tree builder builds only the hclk tree below the hclk
+mux.
 
-Clock buffers (clkbuf_1 and clkbuf_2) ahead of each gate bring the mean
-latency of its flops to that of the slowest functional branch. They are
-inverter pairs, whose delay tracks the trunk's from ss to ff, where delay
-cells slow 2.6 to 3.0 times against about 2.1. The branches are balanced
-again on extracted wires after routing (section 16.5). The hclk mux takes
-clk_smp from its tap's input, and buffers on that input balance the hclk flops
-with the others in scan mode without changing functional mode. That branch
-does not set the target, since it is timed in scan mode only.
+Clock buffers (clkbuf_1 and clkbuf_2) ahead of each gate then bring the mean
+latency of its flops to that of the slowest functional branch, taking up
+what the tap padding leaves. They are inverter pairs, whose delay tracks the
+spine's from ss to ff, where delay cells slow 2.6 to 3.0 times against about
+2.1. The branches are balanced again on extracted wires after routing
+(section 16.5).
+
+In scan mode the hclk mux takes clk_smp from a tap of its own on the root net
+of its band (clock_tap_hclk). The padding brings that tap to the others'
+arrival, so that the mux and the hclk tree stand where a gate and its leaves
+stand elsewhere, and the hclk registers are part of the scan-mode balance
+and clock report. That branch does not set the target, since it is timed in
+scan mode only, and in functional mode the mux passes hclk from its own pin.
+
+Release 1.1 built each band's trunk as a balanced H: a band trunk to the
+middle of the strip, then a stage to each side and two levels of halving
+into the eight taps (flow/clock_htree.tcl, setting CLOCK_TREE_SHAPE = htree).
+Its trunk took 2.47 to 2.82 ns at ss on extracted wires (run r18), because
+every path was 5.2 to 5.7 mm long through three split stages, each dearer
+than a stage with one load.
 
 Insertion delay is measured from the block pin. A register's latency is its
 clock arrival less the pin's own arrival at the same corner and derate, with
