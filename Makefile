@@ -138,7 +138,7 @@ check-loop:
 clock-reports: $(clock_reports)
 
 define clock_report
-$(CHECKS)/clock_$(1)_$(2).rpt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/handoff/stint_fde_$(2).spef scripts/clock_report.tcl constraints/$(1).sdc
+$(CHECKS)/clock_$(1)_$(2).rpt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/handoff/stint_fde_$(2).spef scripts/clock_report.tcl scripts/pin_arrival.tcl constraints/$(1).sdc
 	@mkdir -p $(CHECKS)
 	CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(FLOW_BUILD)/handoff/stint_fde_$(2).spef \
 	    CLOCK_REPORT=$$@.new $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl
@@ -150,7 +150,7 @@ crossing-skew: $(CHECKS)/crossing_skew.rpt
 
 # one corner a session, see scripts/crossing_skew.tcl
 define crossing_report
-$(CHECKS)/crossing_$(1)_$(2).rpt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/handoff/stint_fde_$(2).spef scripts/crossing_skew.tcl constraints/$(1).sdc
+$(CHECKS)/crossing_$(1)_$(2).rpt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/handoff/stint_fde_$(2).spef scripts/crossing_skew.tcl scripts/pin_arrival.tcl constraints/$(1).sdc
 	@mkdir -p $(CHECKS)
 	CROSSING_DB=$(FLOW_BUILD)/final.odb CROSSING_MODE=$(1) CROSSING_CORNER=$(2) CROSSING_SPEF=$(FLOW_BUILD)/handoff/stint_fde_$(2).spef \
 	    CROSSING_REPORT=$$@.new $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/crossing_skew.tcl
