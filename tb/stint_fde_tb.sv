@@ -1462,6 +1462,43 @@ module stint_fde_tb;
                    fraction, where));
   endtask
 
+  // Both resets inside the weight run of the block before the next one, and
+  // configuration writes inside the same run. At the nominal input pace that
+  // run reads u_chan from about sample 170 of the next block and writes u_wgt
+  // up to about sample 49 of the one after, and the seed sets the reset at
+  // sample 180, 215, 250 or 285 from the next block's start.
+  task automatic weight_run_reset();
+    int  first;
+    int  count;
+    int  block;
+    real fraction;
+    fraction    = test_fraction();
+    count       = tuser_count;
+    waiting_for = "the next block start";
+    while (tuser_count == count) @(posedge clk_smp);
+    first = input_next - 1;
+    block = tuser_count - 1;
+
+    wait_accepted(first + 172, "sample 172 of the block");
+    reg_write(REG_MOD, 32'h2);
+    reg_write(REG_NP_COEF, 32'h4040_4040);
+    reg_write(REG_EST_MU, 32'h7);
+    wait_accepted(first + 180 + 35 * ((seed - 1) % 4), "the reset point in the weight run");
+    smp_resets++;
+    fork
+      pulse_sample_reset(fraction);
+      begin
+        #(fraction * smp_period + 0.3);
+        pulse_host_reset();
+      end
+    join
+    check_configuration_reset("after both resets in a weight run");
+    wait_smp(150);
+    check_status_reset("after both resets in a weight run");
+    note($sformatf("rst_smp_n and hresetn at sample %0d after block %0d started, in the previous block's weight run",
+                   180 + 35 * ((seed - 1) % 4), block));
+  endtask
+
   // from a restart: hresetn three times, then block 3 out in full
   task automatic recover(input int round);
     host_reset_at_block(1, (5 * round + seed) % 20);
@@ -1480,7 +1517,7 @@ module stint_fde_tb;
     input_pace     = PACE_NOMINAL;
     sink_open      = 1'b1;
     input_stop     = stream_count;
-    watchdog_limit = smp_cycle + 5 * 2048 * 8;
+    watchdog_limit = smp_cycle + 5 * 2048 * 11;
 
     case ((seed - 1) % 3)
       0:       kinds = '{RESET_SAMPLE, RESET_SAMPLE, RESET_SAMPLE, RESET_SAMPLE};
@@ -1498,6 +1535,8 @@ module stint_fde_tb;
       sample_reset_event(kinds[round], offsets[round], outputs[round]);
     end
     recover(4);
+    weight_run_reset();
+    recover(5);
     note($sformatf("%0d sample-side resets and %0d hresetn resets, output right after each",
                    smp_resets, host_resets));
   endtask
