@@ -27,6 +27,19 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 #  Repair on global-route wires
 # ------------------------------------------------------------------------------
 
+# Incremental routes under the trunk's double width and spacing rule stopped
+# run r17's antenna repair with GRT-0183 (heap underflow in 3D maze routing)
+# on a tap net, and run r22's timing repair with GRT-0229 (an edge usage of
+# 65535). The rule is taken off while the repairs reroute nets and put back
+# for detailed routing.
+set rule_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rule_nets [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Routed wires left 2,147 pins over the slew limit and setup 0.52 ns short at
 # ss that placement estimates had not shown (run r09), so repair runs again on
 # the global routes, and the nets it changes are routed again.
@@ -60,18 +73,6 @@ check_placement -verbose
 # The detailed router lays longer met3 runs than the guides on some nets, and
 # no repair after it has converged, so the guides are held well under the
 # limit.
-#
-# The incremental routes of this repair stopped run r17 with GRT-0183 (heap
-# underflow in 3D maze routing) on a tap net under the trunk's rule, so the
-# rule is taken off while the repair reroutes nets and put back for detailed
-# routing.
-set rule_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend rule_nets [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule NULL
-  }
-}
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
 foreach entry $rule_nets {
   lassign $entry net rule

@@ -107,6 +107,8 @@ export CLOCK_POLARITY_CELL  = sky130_fd_sc_hd__clkinv_16
 export CLOCK_PAD_CELL       = sky130_fd_sc_hd__clkinv_4
 export CLOCK_PAD_DELAY      = 0.2
 export CLOCK_PAD_ROUNDS     = 5
+# clock wire resistance (kohm/um) and capacitance (pF/um) while a spine is built
+export CLOCK_SPINE_WIRE     = 3.08e-4 1.29e-4
 export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_TIE_CELL       = sky130_fd_sc_hd__conb_1
 export CLOCK_TREE_BUFFERS   = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
