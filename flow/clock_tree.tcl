@@ -454,8 +454,10 @@ lappend branches [list [$hclk_mux getName]/A1 [flops_below [[$hclk_mux findITerm
 # tap is delayed by pairs of inverters ahead of all its drivers until its
 # latest branch reaches the latest branch of the tree, so that a few cells
 # shared by all its gates make up the gap and track the spine's inverters
-# from ss to ff. A round inserts a little less than the gap, measured again
-# in the next.
+# from ss to ff. The target is the latest branch before padding, and a round
+# adds one pair to each tap still short of it by more than a pair, since a
+# pair behind a slow spine stub takes more than its nominal delay and several
+# at once overshot the target.
 proc tap_of {input} {
   regexp {^(.*)/([^/]+)$} $input -> inst_name pin_name
   set iterm [[$::block findInst $inst_name] findITerm $pin_name]
@@ -532,7 +534,9 @@ if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
   for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set means [branch_means $branches $hclk_mux]
-    set target [balance_target $means]
+    if {$round == 0} {
+      set target [balance_target $means]
+    }
     set latest [dict create]
     foreach entry $means {
       lassign $entry input mean
@@ -543,11 +547,10 @@ if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
     }
     set pairs 0
     dict for {key mean} $latest {
-      set count [expr {int(($target - $mean) / (1.15 * $pad_delay))}]
       if {$round == 0} {
-        puts [format "tap %-10s latest branch %6.3f ns, %2d pairs" $key $mean [expr {max($count, 0)}]]
+        puts [format "tap %-10s latest branch %6.3f ns" $key $mean]
       }
-      for {set pair 0} {$pair < $count} {incr pair} {
+      if {$target - $mean >= 1.15 * $pad_delay} {
         pad_pair $key
         incr pairs
       }

@@ -106,7 +106,7 @@ export CLOCK_SPINE_END_GAP  = 100
 export CLOCK_POLARITY_CELL  = sky130_fd_sc_hd__clkinv_16
 export CLOCK_PAD_CELL       = sky130_fd_sc_hd__clkinv_4
 export CLOCK_PAD_DELAY      = 0.2
-export CLOCK_PAD_ROUNDS     = 5
+export CLOCK_PAD_ROUNDS     = 12
 # clock wire resistance (kohm/um) and capacitance (pF/um) while a spine is built
 export CLOCK_SPINE_WIRE     = 3.08e-4 1.29e-4
 export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_4
