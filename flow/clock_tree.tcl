@@ -450,14 +450,15 @@ foreach gate $branch_gates {
 }
 lappend branches [list [$hclk_mux getName]/A1 [flops_below [[$hclk_mux findITerm X] getNet]]]
 
-# On a spine the near taps arrive up to a nanosecond before the far one. Each
-# tap is delayed by pairs of inverters ahead of all its drivers until its
-# latest branch reaches the latest branch of the tree, so that a few cells
-# shared by all its gates make up the gap and track the spine's inverters
-# from ss to ff. The target is the latest branch before padding, and a round
-# adds one pair to each tap still short of it by more than a pair, since a
-# pair behind a slow spine stub takes more than its nominal delay and several
-# at once overshot the target.
+# On a spine the near taps arrive up to a nanosecond before the far ones.
+# Each tap is delayed by clock buffers, inverter pairs that track the spine's
+# inverters from ss to ff, ahead of all its drivers, until its latest branch
+# is within a buffer's delay of the latest branch of the tree. A round adds
+# one buffer to each tap still short and measures again, since moving a tap's
+# drivers behind a buffer lightens the spine and speeds up the far taps, and
+# a buffer behind a slow spine stub takes more than its nominal delay. In
+# run r22 a fixed target and pairs of clkinv_4 into clkinv_16 overshot it by
+# 0.26 ns.
 proc tap_of {input} {
   regexp {^(.*)/([^/]+)$} $input -> inst_name pin_name
   set iterm [[$::block findInst $inst_name] findITerm $pin_name]
@@ -481,10 +482,8 @@ proc tap_drivers {net key} {
   return $found
 }
 
-# A tap's chain starts at its spine stub. New pairs go in at that end, so
-# that the stage into the tap's drivers stays a strong one: the polarity
-# inverter, or on a tap without one the second cell of its first pair.
-proc pad_pair {key} {
+# A tap's chain starts at its spine stub, and new buffers go in at that end.
+proc pad_stage {key} {
   set tap [$::block findInst clock_tap_$key]
   set polarity [$::block findInst clock_tap_${key}_polarity]
   set index 0
@@ -492,35 +491,29 @@ proc pad_pair {key} {
     incr index
   }
   if {$index > 0} {
-    set head [list [[$::block findInst clock_pad_${key}_[expr {$index - 2}]] findITerm A]]
+    set head [list [[$::block findInst clock_pad_${key}_[expr {$index - 1}]] findITerm A]]
   } elseif {$polarity ne "NULL"} {
     set head [list [$polarity findITerm A]]
   } else {
     set head [tap_drivers [[$tap findITerm A] getNet] $key]
   }
-  set net [[lindex $head 0] getNet]
+  set input [[lindex $head 0] getNet]
   lassign [$tap getLocation] x y
-  foreach step {0 1} {
-    set name clock_pad_${key}_[expr {$index + $step}]
-    set master $::pad_master
-    if {$index == 0 && $step == 1 && $polarity eq "NULL"} {
-      set master $::polarity_master
-    }
-    set inst [odb::dbInst_create $::block $master $name]
-    $inst setLocation [expr {$x - ($index + $step + 1) * [$::pad_master getWidth]}] $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $::block ${name}_net]
-    $net setSigType CLOCK
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      }
+  set name clock_pad_${key}_$index
+  set inst [odb::dbInst_create $::block $::pad_master $name]
+  $inst setLocation [expr {$x - ($index + 1) * [$::pad_master getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
     }
   }
   foreach iterm $head {
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect $output
   }
 }
 
@@ -534,9 +527,7 @@ if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
   for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set means [branch_means $branches $hclk_mux]
-    if {$round == 0} {
-      set target [balance_target $means]
-    }
+    set target [balance_target $means]
     set latest [dict create]
     foreach entry $means {
       lassign $entry input mean
@@ -545,18 +536,18 @@ if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
         dict set latest $key $mean
       }
     }
-    set pairs 0
+    set added 0
     dict for {key mean} $latest {
       if {$round == 0} {
         puts [format "tap %-10s latest branch %6.3f ns" $key $mean]
       }
-      if {$target - $mean >= 1.15 * $pad_delay} {
-        pad_pair $key
-        incr pairs
+      if {$target - $mean >= $pad_delay} {
+        pad_stage $key
+        incr added
       }
     }
-    puts "padding round $round: target [format %.3f $target] ns, $pairs inverter pairs"
-    if {!$pairs} break
+    puts "padding round $round: target [format %.3f $target] ns, $added buffers"
+    if {!$added} break
   }
   global_connect
 }
