@@ -453,12 +453,12 @@ lappend branches [list [$hclk_mux getName]/A1 [flops_below [[$hclk_mux findITerm
 # On a spine the near taps arrive up to a nanosecond before the far ones.
 # Each tap is delayed by clock buffers, inverter pairs that track the spine's
 # inverters from ss to ff, ahead of all its drivers, until its latest branch
-# is within a buffer's delay of the latest branch of the tree. A round adds
-# one buffer to each tap still short and measures again, since moving a tap's
-# drivers behind a buffer lightens the spine and speeds up the far taps, and
-# a buffer behind a slow spine stub takes more than its nominal delay. In
-# run r22 a fixed target and pairs of clkinv_4 into clkinv_16 overshot it by
-# 0.26 ns.
+# is within a buffer's delay of the latest branch of the tree before padding.
+# A round adds one buffer to each tap still short by more than the delay
+# that its last buffer added, or by the nominal delay before its first. In
+# run r22 a target taken again each round chased the padding up from 3.112
+# to 3.719 ns, since a first buffer into a tap's drivers, behind a slow spine
+# stub, took over 0.4 ns.
 proc tap_of {input} {
   regexp {^(.*)/([^/]+)$} $input -> inst_name pin_name
   set iterm [[$::block findInst $inst_name] findITerm $pin_name]
@@ -524,10 +524,14 @@ if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
   foreach branch $branches {
     dict set branch_tap [lindex $branch 0] [tap_of [lindex $branch 0]]
   }
+  set step [dict create]
+  set previous [dict create]
   for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set means [branch_means $branches $hclk_mux]
-    set target [balance_target $means]
+    if {$round == 0} {
+      set target [balance_target $means]
+    }
     set latest [dict create]
     foreach entry $means {
       lassign $entry input mean
@@ -541,8 +545,14 @@ if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
       if {$round == 0} {
         puts [format "tap %-10s latest branch %6.3f ns" $key $mean]
       }
-      if {$target - $mean >= $pad_delay} {
+      if {[dict exists $previous $key]} {
+        dict set step $key [expr {max($mean - [dict get $previous $key], $::env(CLOCK_PAD_LEAST))}]
+        dict unset previous $key
+      }
+      set delay [expr {[dict exists $step $key] ? [dict get $step $key] : $pad_delay}]
+      if {$target - $mean >= $delay} {
         pad_stage $key
+        dict set previous $key $mean
         incr added
       }
     }

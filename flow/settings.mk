@@ -98,14 +98,15 @@ export CLOCK_TRUNK_LIMIT    = 4
 # Spine: stages (even), the taps on the last stage and the gap (um) left
 # between that stage and the first of them; the inverter ahead of a tap
 # behind an odd number of stages;
-# the buffer that pads a tap, its delay (ns) at ss behind a spine stub and
-# the most rounds.
+# the buffer that pads a tap, the delay (ns) at ss assumed for a tap's first
+# buffer and the least assumed for a later one, and the most rounds.
 export CLOCK_SPINE_STAGES   = 4
 export CLOCK_SPINE_LAST_TAPS = 3
 export CLOCK_SPINE_END_GAP  = 100
 export CLOCK_POLARITY_CELL  = sky130_fd_sc_hd__clkinv_16
 export CLOCK_PAD_CELL       = sky130_fd_sc_hd__clkbuf_8
-export CLOCK_PAD_DELAY      = 0.3
+export CLOCK_PAD_DELAY      = 0.45
+export CLOCK_PAD_LEAST      = 0.15
 export CLOCK_PAD_ROUNDS     = 12
 # clock wire resistance (kohm/um) and capacitance (pF/um) while a spine is built
 export CLOCK_SPINE_WIRE     = 3.08e-4 1.29e-4
