@@ -14,8 +14,9 @@ same placement. scripts/clock_report.tcl then read each database at ss, tt
 and ff in both modes on the same estimates, with insertion counted from the
 pin (run r19, section 3). Nothing was routed or extracted in this run.
 
-The trials are listed in the table below. Trial 3 is the committed tree
-(commit 384114d).
+The trials are listed in the table below. Trial 3 was committed first
+(commit 384114d). Trial 4 is the clock tree stage of the full run (run r22,
+commit 6c9d44f), read here on the same fitted estimates for comparison.
 
 =====  ========================================================  ==========  ======
 Trial  Tree                                                      clk_smp     Skew
@@ -29,6 +30,9 @@ H      release 1.1: band trunk, balanced H into eight taps        3.670       0.
        cell clkinv_16, at most four leaves a gate
 3      as 2, last stage just short of the last three taps         3.224       0.311
        (stages 0.93 mm apart)
+4      as 3, built on the extracted figures of a straight met3    3.398       0.421
+       trunk (308 ohm/mm, 0.129 pF/mm) in place of the fitted
+       ones, padding by clkbuf_8 buffers against a fixed target
 =====  ========================================================  ==========  ======
 
 In trial 1 a polarity clkinv_4 drove a crowded tap's extra drivers, and the
@@ -40,6 +44,14 @@ target, 0.1 to 0.25 ns after the farthest tap, because of their polarity
 inverter. Trial 3 puts the last stage ahead of the last three taps, so that
 no tap in the far part of the band needs one. Its polarity inverters stand
 at taps 1 and 4, which are padded anyway.
+
+Trial 4 is built on wire figures that make the spine faster than the fitted
+ones, because near taps padded for wire delay that the routed spine does not
+have would be late after routing, and the balance on extracted wires can
+only add delay (run r22, section 2). On the fitted estimates its far taps
+therefore read late: 3.398 ns and a skew of 0.421 ns at ss. On the figures
+it was built with, its slowest branch has a mean of 3.229 ns with the pin's
+0.157 ns in it.
 
 2 Stage arrivals of trial 3
 ===========================
@@ -140,7 +152,8 @@ The crossing skew at ss in functional mode is 0.199 ns at most on the spine
 ===================================
 
 Trial 3 has the lower slowest branch (3.224 against 3.670 ns) with its skew
-within budget at every corner and mode, so it is the tree of the full run.
+within budget at every corner and mode, so the spine went into the full run
+(run r22), whose clock tree stage then became trial 4.
 The H tree with a cause removed was not tried here, since the stage table of
 release 1.1's trunk (run r19) was not finished when the full run had to
 start.
