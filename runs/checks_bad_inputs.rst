@@ -30,8 +30,9 @@ the hand-off read-back (section 3).
 
 After that run the script was changed to run each check in a subshell and
 no longer to ask for the build's own crossing summary, which no case reads.
-That version was run only for its usage message and its stop on a missing
-input (exit status 2).
+Eight cases were then added and four checks changed (section 5). The whole
+script with those cases has not been run. Each new case was run alone on
+the inputs that section 5 names.
 
 2 Results
 =========
@@ -138,32 +139,94 @@ the schedule, and the bench stops on the sequencer's own assertion
 measured. The limit itself was therefore shown with a copy of
 tests/gate/loop_probe.sv that stamps each pass 2 input 219 cycles late.
 
-With the database missing, openroad aborts inside read_db (exit status 134)
-before check_floorplan.py can print its own ERROR line. The check still
-fails.
+5 Cases added after the run
+===========================
 
-Two further cases were run once by hand and are not in the script:
+Two faults that were first run by hand and passed (scan_lockup_3_0 left
+out of chain 3 in the scan shift, the slicer's word error in the span test),
+and the four parts of the hand-off read-back that had no planted fault,
+became cases of the script, eight in all, so that it now plants 38. The
+case of a missing database now expects the floorplan check's own line. The
+inputs came from a clean clone of release 1.1 (commit c705e21) whose make
+signoff was still running, so no routed database or hand-off folder of it
+existed yet. Each case was run alone, with the check of the commit that
+added it, on the nearest input that did exist.
 
-- The final netlist with scan_lockup_3_0 left out of chain 3 passed the
-  scan shift (8 chains, each its own length). The shift runs with unit
-  delays and no clock skew, so it cannot see a missing lockup latch, and
-  the traced chains do not require one. The floorplan check does (section
-  2).
-- The slicer's unique-word error made one LSB larger failed the unit tests
-  (test_slicer) but passed the span test, because the span vectors run with
-  noise prediction off (NP_COEF 0).
+With a missing database, openroad aborted inside read_db (exit status 134)
+before check_floorplan.py could print a line of its own. The check now
+looks for the file first.
 
-5 Not covered
+The span test ran only with noise prediction off (NP_COEF 0), and the
+slicer's word error feeds only the noise predictor. Each excess span now
+runs a second time with NP_COEF 0xfd06f428, the modchange set's
+coefficients, on vectors that the span test writes from the reference model
+into its build folder (the span set's seed and blocks with one register
+write ahead of block 0). The four runs take about 7 minutes, nearly all of
+it the two Verilator builds.
+
+The scan shift ran with unit delays, in which every branch sees its edge
+within a few steps of the others, so a chain that enters a later branch
+without its lockup latch still shifted. Two more shifts now force the
+outputs of the branch gates to their clock input delayed, by 10 ns on
+clk_eq and 20 ns on clk_blk, and then by 10 ns on clk_eq and 20 ns on
+clk_smp. A later branch then captures after the launching flop has
+changed, and the chain loses a shift. The two shifts cover crossings in
+either order of a chain. The delays stay under half the 50 ns period, where
+the latch opens again, and scan_in changes as much later. The plain shift
+stays, because a forced gate output no longer shows its enable. The three
+shifts run at once (--jobs, 3 by default) and took 9 minutes at two jobs on
+the scan_hold netlist.
+
+Every LEF check walked the pins that the abstract holds, so an abstract
+without a pin passed. The read-back now compares the abstract's signal pins
+and their directions with the netlist's ports. The antenna check took any
+antenna line as an area, so a pin whose areas read 0 passed. It now asks
+for an area above zero on every connected pin.
+
+The table lists the new cases with the failure that each showed.
+
+============  ========================  ========================  ============  ============================================
+Check         Bad input                 Run on                    Before        After
+============  ========================  ========================  ============  ============================================
+floorplan     database missing          flow/settings.mk, no      abort, exit   ERROR  FileNotFoundError: no readable
+                                        database                  status 134    database ... (exit status 2)
+span test     slicer word error one     working tree with the     pass          SPAN FAIL: E = 8, noise prediction on ...
+              LSB larger                fault, E = 8                            mismatch at block 5 symbol 0 (Q 227 for 228)
+unit tests    the same RTL              tests/unit/slicer         fail          FAILED tests/unit/slicer/test_slicer.py (12
+                                                                                failures)
+scan shift    scan_lockup_3_0 made a    netlist written from the  pass          shift 2: SCAN ERROR: chain 3: 1501 flops
+              buffer                    clone's scan_hold.odb                   traced, pattern back after 1500 shifts
+hand-off      abstract without pin irq  abstract and netlist      pass          1 ports of the netlist without a pin, such
+                                        written from the clone's                as irq
+                                        scan.odb
+hand-off      antenna areas of          the same abstract with    pass          1 connected pins without an antenna area
+              s_axis_tvalid at 0        an area added                           above zero, such as s_axis_tvalid
+hand-off      GDS without the label of  small GDS written in      fail          2 pins of the abstract without a label on
+              pin y                     KLayout                                 their shape, such as ['VDD', 'y'] (VDD alone
+                                                                                before the label was removed)
+hand-off      scan.sdc reads PDK_ROOT   small SDC                 fail          line 5 reads an environment variable
+hand-off      func.sdc without its      small SDC                 fail          no line names the generator
+              generator line
+============  ========================  ========================  ============  ============================================
+
+Before is the check of the commit ahead of the change. The last three
+checks were not changed, and their planted faults fail them as they
+stand. The hand-off cases were run through the check's own functions, not
+through the whole read-back, which needs every view. The same netlists
+without a planted fault pass: the scan shift on the scan_hold netlist
+passes all three shifts (8 chains, 10,699 scan flops, 249 clk_smp, 59 clk_eq
+and 209 clk_blk gates), the abstract written from scan.odb has 180 signal
+pins for 180 ports, and the span test passes its four runs.
+
+6 Not covered
 =============
 
 The following were not run on a bad input:
 
 - model/performance.py (make performance, outside CI) prints figures with
   no limit and fails only when no block is counted.
-- check_handoff.py's checks of the abstract (pin sides and layers, supply
-  pins, obstructions), the antenna areas, the GDS labels and the machine
-  words of the hand-off SDC had no planted fault. Each bad input above
-  fails one part of it only.
+- The abstract's pin sides and layers, supply pins and obstructions
+  (the OpenROAD part of the read-back) had no planted fault.
 - The clock reports and crossing skew in scan mode and at the other
   corners, and the gate simulations of synth.v, use the same scripts as
   the cases above and were not repeated.
