@@ -49,10 +49,12 @@ bench finds each instance by its name in the path and checks two things:
   BLOCKS reports started, the estimations that ESTIMATES reports and the
   samples that the input kept.
 
-The check needs the model change, so neither is in the repository yet; they
-land together. Both were run on a copy of the repository with the RTL and
-bench of commit d1294ca, the three models and the bench changed, with the
-results in the table below.
+The check needs the model change, and both land in one commit after
+commit d1294ca. Both were first run on a copy of the repository with the
+RTL and bench of commit d1294ca, the three models and the bench changed,
+with the results in the table below. In the repository the unit benches,
+the span runs at E = 8 and 24 and the regeneration loop check were then run
+again with the changed models (section 6).
 
 ========================================  ===================================================
 Run on the copy                           Result
@@ -189,12 +191,13 @@ Bench simulation, 12 runs       8.3 s           8.6 s           7.9 s
 6 Not run or open
 =================
 
-- The access check waits for the model change that it needs (section 2).
-  Until both land, mutant 100 stays a survivor of the sign-off's check.
+- With the changed models in the repository, ``make unit-test`` passed
+  (280 s), ``make span-test`` passed (719 s) and ``make check-loop`` passed
+  (364 s, 113 blocks, longest regeneration loop 70 clk_smp cycles).
 - The final netlist was not simulated with the access check, because no
   routed build of the current flow was at hand; the synthesized netlist
-  was, for three of the twelve runs. The scan shift simulation and the
-  regeneration loop check were not run with the changed models.
+  was, for three of the twelve runs. The scan shift simulation was not run
+  with the changed models.
 - Mutants 4, 102 and 110 stay survivors in the sign-off's count. The proofs
   hold only under the constraints of section 4, which stand for the
   schedule and are not proved here, and the sequencer proof takes the

@@ -301,6 +301,8 @@ module stint_fde_tb;
   longint input_next_offer  = 0;
   int     input_burst_left  = 0;
   int     tuser_count       = 0;
+  int     kept_index        = 0;
+  int     kept_samples      = 0;
   int     accepted_total    = 0;
   logic [2:0] accept_history = '0;
   realtime    accept_time    = 0.0;
@@ -345,6 +347,13 @@ module stint_fde_tb;
       if (smp_in_reset) fail("input transfer accepted while the sample side is in reset");
       if (accept_history == 3'b111) fail("input accepted in four consecutive clk_smp cycles (phase 3 must stall)");
       if (stream[input_next][24]) tuser_count++;
+      if (stream[input_next][24]) begin
+        kept_index = 1;
+        kept_samples++;
+      end else if (kept_index > 0) begin
+        kept_index = (kept_index + 1) % BLOCK;
+        kept_samples++;
+      end
       input_next_offer = input_offer_start + input_interval(input_next);
       input_next++;
       accepted_total++;
@@ -353,6 +362,7 @@ module stint_fde_tb;
     accept_history = {accept_history[1:0], accepted};
     if (input_restart) begin
       input_restart    = 1'b0;
+      kept_index       = 0;
       input_next       = 0;
       input_next_offer = 0;
       tuser_count      = 0;
@@ -459,6 +469,7 @@ module stint_fde_tb;
           if (m_axis_tuser) begin
             out_begun++;
             block_start.push_back(smp_cycle);
+            memory_window(FIRST_SENT + out_index / DATA);
           end
           if (m_axis_tlast) begin
             out_done++;
@@ -493,6 +504,149 @@ module stint_fde_tb;
     if (out_index != count) fail($sformatf("%0d output transfers, expected %0d", out_index, count));
     if (s_axis_tvalid) fail($sformatf("input stuck at sample %0d of %0d", input_next, stream_count));
     note($sformatf("%0d blocks out, %0d transfers, none missing or extra", count / DATA, count));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // SRAM access counts
+  // --------------------------------------------------------------------------
+  // The macro models count the accesses at their pins. A steady block period
+  // must hold the accesses of exactly one block, and a quiet run those of
+  // the blocks that it started.
+  localparam int SPAN     = fde_pkg::EXCESS_SPAN;
+  localparam int MEMORIES = 8;
+  localparam int WRITE0   = 0;
+  localparam int READ0    = 1;
+  localparam int READ1    = 2;
+
+  typedef enum int {RING, DLY0, DLY1, FREQ, WGT, CHAN, TIME, DEC} memory_t;
+
+  string       memory_name [MEMORIES] = '{"u_ring", "u_dly0", "u_dly1", "u_freq", "u_wgt", "u_chan", "u_time", "u_dec"};
+  string       access_name [3]        = '{"port 0 writes", "port 0 reads", "port 1 reads"};
+  int          memory_entry [MEMORIES];
+  int unsigned memory_base [MEMORIES][3];
+  int unsigned window_base [MEMORIES][3];
+  longint      window_cycle  = 0;
+  int          window_block  = -1;
+  int          window_first  = 5;
+  int          windows_found = 0;
+  bit          memory_windows = 1'b0;
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int unsigned accesses(input int memory, input int kind);
+    case (kind)
+      WRITE0:  return sky130_sram_access::write0[memory_entry[memory]];
+      READ0:   return sky130_sram_access::read0[memory_entry[memory]];
+      default: return sky130_sram_access::read1[memory_entry[memory]];
+    endcase
+  endfunction
+
+  // Per block, for a block sent with valid weights whose estimation reads
+  // its final decisions. The delay lines count clk_smp cycles instead.
+  function automatic int unsigned block_accesses(input int memory, input int kind);
+    int unsigned table_value [MEMORIES][3];
+    table_value[RING] = '{256, 32, 512};
+    table_value[DLY0] = '{0, 0, 0};
+    table_value[DLY1] = '{0, 0, 0};
+    table_value[FREQ] = '{512, 0, 512};
+    table_value[WGT]  = '{256, 0, 512};
+    table_value[CHAN] = '{256, 0, 256};
+    table_value[TIME] = '{748, 0, 248 + SPAN + DATA};
+    table_value[DEC]  = '{236 + SPAN, 0, 32 + SPAN};
+    return table_value[memory][kind];
+  endfunction
+
+  task automatic find_memories();
+    int found;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      found = 0;
+      for (int i = 0; i < sky130_sram_access::count; i++) begin
+        if (contains(sky130_sram_access::path[i], memory_name[memory])) begin
+          memory_entry[memory] = i;
+          found++;
+        end
+      end
+      if (found != 1) fail($sformatf("%0d SRAM models count accesses for %s, expected one", found, memory_name[memory]));
+    end
+    if (sky130_sram_access::count != MEMORIES) begin
+      fail($sformatf("%0d SRAM models count accesses, expected %0d", sky130_sram_access::count, MEMORIES));
+    end
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      for (int kind = 0; kind < 3; kind++) memory_base[memory][kind] = accesses(memory, kind);
+    end
+  endtask
+
+  task automatic expect_accesses(input int memory, input int kind, input int unsigned seen,
+                                input int unsigned expected, input string what);
+    if (seen != expected) begin
+      fail($sformatf("%s: %s %s %0d, expected %0d", what, memory_name[memory], access_name[kind], seen, expected));
+    end
+  endtask
+
+  // Block j's window runs from its first output transfer to block j+1's. The
+  // first windows still hold blocks without valid weights, and the input of
+  // the last blocks runs ahead of the last windows.
+  task automatic memory_window(input int block);
+    string what;
+    int    cycles;
+    if (memory_windows && window_block >= window_first && window_block <= set_blocks - 4) begin
+      what   = $sformatf("block period from the output of block %0d", window_block);
+      cycles = int'(smp_cycle - window_cycle);
+      if (cycles != 2048) fail($sformatf("%s: %0d clk_smp cycles, expected 2048", what, cycles));
+      for (int memory = 0; memory < MEMORIES; memory++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          if (memory == DLY0 || memory == DLY1) begin
+            expect_accesses(memory, kind, accesses(memory, kind) - window_base[memory][kind],
+                            kind == READ0 ? 0 : cycles, what);
+          end else begin
+            expect_accesses(memory, kind, accesses(memory, kind) - window_base[memory][kind],
+                            block_accesses(memory, kind), what);
+          end
+        end
+      end
+      windows_found++;
+    end
+    window_block = block;
+    window_cycle = smp_cycle;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      for (int kind = 0; kind < 3; kind++) window_base[memory][kind] = accesses(memory, kind);
+    end
+  endtask
+
+  // once the run is quiet: the accesses of every block started since reset
+  task automatic check_memory_totals(input string what);
+    logic [31:0] blocks_value;
+    logic [31:0] estimates;
+    int unsigned started;
+    int unsigned estimated;
+    int unsigned decided;
+    int unsigned expected;
+    reg_read(REG_BLOCKS, blocks_value);
+    reg_read(REG_ESTIMATES, estimates);
+    started   = blocks_value[31:16];
+    estimated = estimates[15:0];
+    decided   = estimated > FIRST_SENT ? estimated - FIRST_SENT : 0;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      if (memory == DLY0 || memory == DLY1) continue;
+      for (int kind = 0; kind < 3; kind++) begin
+        expected = started * block_accesses(memory, kind);
+        if (memory == RING && kind == WRITE0) expected = kept_samples;
+        if (memory == RING && kind == READ0) expected = estimated * block_accesses(RING, READ0);
+        if (memory == TIME && kind == READ1) expected = started * (248 + SPAN) + out_done * DATA;
+        if (memory == DEC && kind == READ1) expected = decided * block_accesses(DEC, READ1);
+        expect_accesses(memory, kind, accesses(memory, kind) - memory_base[memory][kind], expected, what);
+      end
+    end
+    if (memory_windows && windows_found == 0 && set_blocks - 4 >= window_first) begin
+      fail($sformatf("%s: no steady block period to count", what));
+    end
+    note($sformatf("%s: SRAM accesses of %0d blocks started, %0d estimated, %0d sent, %0d steady block periods",
+                   what, started, estimated, out_done, windows_found));
   endtask
 
   // --------------------------------------------------------------------------
@@ -749,7 +903,9 @@ module stint_fde_tb;
     sink_open      = 1'b1;
     input_stop     = stream_count;
     watchdog_limit = smp_cycle + 2048 * (set_blocks + 4) + 4000;
+    memory_windows = 1'b1;
     check_no_extra(expected_count, "the main set's output");
+    check_memory_totals("the main set");
   endtask
 
   task automatic run_workload();
@@ -807,6 +963,7 @@ module stint_fde_tb;
     hold_output(6 * DATA + 37, 40);
     hold_output(7 * DATA + DATA - 1, 300);
     check_no_extra(expected_count, "the main set's output under demapper stalls");
+    check_memory_totals("demapper stalls");
   endtask
 
   // --------------------------------------------------------------------------
@@ -822,6 +979,7 @@ module stint_fde_tb;
     watchdog_limit = smp_cycle + 2048 * (set_blocks + 4) + 12000;
     note("input paced by block: bursts, random gaps, bursts with long gaps, starved mid-block");
     check_no_extra(expected_count, "the main set's output under input gaps and bursts");
+    check_memory_totals("input gaps");
   endtask
 
   // --------------------------------------------------------------------------
@@ -858,6 +1016,7 @@ module stint_fde_tb;
       end
     end
     check_no_extra(expected_count, "the modchange set's output");
+    check_memory_totals("the modchange set");
   endtask
 
   // --------------------------------------------------------------------------
@@ -910,6 +1069,7 @@ module stint_fde_tb;
     watchdog_limit = smp_cycle + 8 * stream_count + 2048 * 4 + 4000;
     note("stream: 3 stray samples, block 0, stray, partial of 100, blocks 1 2, partial of 1, block 3, short of 255, blocks 4 to 6");
     check_no_extra(out_limit, "output after framing errors");
+    check_memory_totals("framing errors");
     reg_expect(REG_FRAMING, framing_expected, "framing counter");
     note($sformatf("FRAMING counts %0d discards", framing_expected));
     begin
@@ -1565,6 +1725,7 @@ module stint_fde_tb;
 
     start_clocks();
     initial_reset();
+    find_memories();
 
     case (test_name)
       "main":      run_stream(PACE_NOMINAL);

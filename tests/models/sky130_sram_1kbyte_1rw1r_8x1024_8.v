@@ -4,6 +4,48 @@
 
 `timescale 1ns / 1ps
 
+// Every instance counts the accesses at its pins, so that a testbench can
+// hold them to the specification. The package stands in each model file, so
+// it is read once whichever model comes first.
+`ifndef SKY130_SRAM_ACCESS
+`define SKY130_SRAM_ACCESS
+package sky130_sram_access;
+  localparam int INSTANCES = 16;
+
+  string       path   [INSTANCES];
+  int unsigned write0 [INSTANCES];
+  int unsigned read0  [INSTANCES];
+  int unsigned read1  [INSTANCES];
+  int          count  = 0;
+
+  function automatic int enter(input string name);
+    path[count]   = name;
+    write0[count] = 0;
+    read0[count]  = 0;
+    read1[count]  = 0;
+    count         = count + 1;
+    return count - 1;
+  endfunction
+
+  // Icarus takes a package variable as an operand but not as a target, so
+  // the models count through these.
+  function automatic int unsigned add_write0(input int index);
+    write0[index] = write0[index] + 1;
+    return write0[index];
+  endfunction
+
+  function automatic int unsigned add_read0(input int index);
+    read0[index] = read0[index] + 1;
+    return read0[index];
+  endfunction
+
+  function automatic int unsigned add_read1(input int index);
+    read1[index] = read1[index] + 1;
+    return read1[index];
+  endfunction
+endpackage
+`endif
+
 module sky130_sram_1kbyte_1rw1r_8x1024_8 (
   clk0,
   csb0,
@@ -99,6 +141,29 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 (
   always @(negedge clk1) begin
     if (!csb1_q) begin
       dout1 <= #(READ_DELAY) memory[addr1_q];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access counts
+  // ---------------------------------------------------------------------------
+  integer              access_index;
+  integer              access_count;
+
+  initial access_index = sky130_sram_access::enter($sformatf("%m"));
+
+  always @(posedge clk0) begin
+    if (csb0 === 1'b0 && web0 === 1'b0) begin
+      access_count = sky130_sram_access::add_write0(access_index);
+    end
+    if (csb0 === 1'b0 && web0 === 1'b1) begin
+      access_count = sky130_sram_access::add_read0(access_index);
+    end
+  end
+
+  always @(posedge clk1) begin
+    if (csb1 === 1'b0) begin
+      access_count = sky130_sram_access::add_read1(access_index);
     end
   end
 
