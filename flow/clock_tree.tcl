@@ -416,10 +416,17 @@ foreach net $trunk_nets {
   }
 }
 
-# The trunk routes with double width and spacing on met3 and met4.
-create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+# An H trunk routes with double width and spacing on met3 and met4. A spine
+# routes without the rule: its first full run (run r22) stopped twice in the
+# incremental global routes of the timing repair with an edge usage of 65535
+# and 65534 (GRT-0229, GRT-0228), once with the rule on and once with it
+# taken off after the first route, and the extraction gives the wider wire
+# no lower resistance (run r11).
+if {$::env(CLOCK_TREE_SHAPE) ne "spine"} {
+  create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 
 # ------------------------------------------------------------------------------
