@@ -7,11 +7,11 @@ source flow/tree_rc.tcl
 source flow/clock_branches.tcl
 
 # The fitted clock wire figures of flow/tree_rc.tcl cover the detours of an
-# H tree's routes. A spine is one straight met3 run under the trunk's rule,
-# which run r11 extracted at 308 ohm/mm and 0.129 pF/mm. Padding the near
-# taps to the far ones on the slower figures would leave them late once
-# routed, and the balance on extracted wires can only add delay, so the
-# spine's tree is built on these figures.
+# H tree's routes. A spine is one straight met3 run of minimum width, like
+# the signal nets that run r11 extracted at 288 to 318 ohm/mm and 0.17 to
+# 0.23 pF/mm. Padding the near taps to the far ones on the slower figures
+# would leave them late once routed, and the balance on extracted wires can
+# only add delay, so the spine's tree is built on these figures.
 if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
   set_wire_rc -clock -resistance [lindex $::env(CLOCK_SPINE_WIRE) 0] -capacitance [lindex $::env(CLOCK_SPINE_WIRE) 1]
 }

@@ -109,7 +109,7 @@ export CLOCK_PAD_DELAY      = 0.45
 export CLOCK_PAD_LEAST      = 0.15
 export CLOCK_PAD_ROUNDS     = 12
 # clock wire resistance (kohm/um) and capacitance (pF/um) while a spine is built
-export CLOCK_SPINE_WIRE     = 3.08e-4 1.29e-4
+export CLOCK_SPINE_WIRE     = 3.0e-4 2.0e-4
 export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_TIE_CELL       = sky130_fd_sc_hd__conb_1
 export CLOCK_TREE_BUFFERS   = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
