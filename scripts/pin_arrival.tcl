@@ -19,13 +19,28 @@ proc port_loads {port} {
   return $pins
 }
 
-# side max or min, edge rise or fall; in ns
+# the clock created on a port
+proc port_clock {port} {
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} {
+        return $clock
+      }
+    }
+  }
+  error "no clock on port $port"
+}
+
+# side max or min, edge rise or fall; in ns from that edge of the port's
+# clock
 proc pin_arrival {port side edge} {
+  set edge_time [expr {[[port_clock $port] time $edge] * 1e9}]
   set times {}
   foreach pin [port_loads $port] {
     set time [get_property $pin arrival_${side}_$edge]
     if {[string is double -strict $time] && abs($time) < 1e6} {
-      lappend times $time
+      lappend times [expr {$time - $edge_time}]
     }
   }
   if {![llength $times]} {
