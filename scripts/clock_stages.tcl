@@ -284,7 +284,8 @@ proc load_kind {net} {
 
 proc layer_text {lengths} {
   set parts {}
-  dict for {layer length} $lengths {
+  foreach layer [lsort -dictionary [dict keys $lengths]] {
+    set length [dict get $lengths $layer]
     if {$length >= 0.5} {
       lappend parts "$layer [format %.0f $length]"
     }
