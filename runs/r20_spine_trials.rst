@@ -15,8 +15,9 @@ and ff in both modes on the same estimates, with insertion counted from the
 pin (run r19, section 3). Nothing was routed or extracted in this run.
 
 The trials are listed in the table below. Trial 3 was committed first
-(commit 384114d). Trial 4 is the clock tree stage of the full run (run r22,
-commit 6c9d44f), read here on the same fitted estimates for comparison.
+(commit 384114d). Trials 4 and 5 are clock tree stages of the full run (run
+r22, commits 6c9d44f and b65a6a9), read here on the same fitted estimates
+for comparison. Trial 5 is the committed tree.
 
 =====  ========================================================  ==========  ======
 Trial  Tree                                                      clk_smp     Skew
@@ -33,6 +34,9 @@ H      release 1.1: band trunk, balanced H into eight taps        3.670       0.
 4      as 3, built on the extracted figures of a straight met3    3.398       0.421
        trunk (308 ohm/mm, 0.129 pF/mm) in place of the fitted
        ones, padding by clkbuf_8 buffers against a fixed target
+5      as 4, without the trunk's double width and spacing rule    3.471       0.410
+       and built on a minimum-width met3 wire (300 ohm/mm,
+       0.2 pF/mm)
 =====  ========================================================  ==========  ======
 
 In trial 1 a polarity clkinv_4 drove a crowded tap's extra drivers, and the
@@ -51,7 +55,12 @@ have would be late after routing, and the balance on extracted wires can
 only add delay (run r22, section 2). On the fitted estimates its far taps
 therefore read late: 3.398 ns and a skew of 0.421 ns at ss. On the figures
 it was built with, its slowest branch has a mean of 3.229 ns with the pin's
-0.157 ns in it.
+0.157 ns in it. Trial 5 drops the trunk's routing rule, after which the
+global route stage of run r22 had stopped twice (run r22), and is built on
+the figures of a minimum-width met3 wire. On the fitted estimates it reads
+3.471 ns at ss, with skew 0.29 to 0.41 ns in both modes at every corner
+(0.364, 0.296 and 0.285 ns for clk_smp at ss, tt and ff, 0.410, 0.362 and
+0.366 ns in scan mode).
 
 2 Stage arrivals of trial 3
 ===========================
