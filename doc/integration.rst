@@ -372,25 +372,51 @@ clk_blk.
 
 The block holds insertion from the pin to 3.5 ns for clk_smp and to 4.0 ns
 for the divided clocks, and skew to 0.6 ns within each domain and across each
-crossing. scripts/clock_report.tcl fails where one is missed.
+crossing. scripts/clock_report.tcl fails where one is missed. It counts a
+register's latency from the pin: the register's clock arrival less the
+pin's own arrival at the same corner and derate (Stint-FDE specification,
+section 16.3).
+
+The constraints put a sky130_fd_sc_hd__buf_4 driving cell on every input,
+clk_smp and hclk included, which stands for the chip's clock driver. Its
+delay is not part of the block's insertion, and the top must add the delay
+of its own driver into the pin's load. The pin's arrival after that cell and
+the pin's load, read on the routed release 1.1 tree (run r19, same roots
+and pin net as run r18), are listed in the table below. The load is that of
+the two band roots and the wire between them and the pin.
+
+=============  ============  ============  ==============  ==============
+Corner         Arrival       Arrival       Pin load, cell  Pin load, wire
+               late ns       early ns      inputs pF       pF
+=============  ============  ============  ==============  ==============
+ss_100C_1v60   0.208         0.187         0.0474          0.0116
+tt_025C_1v80   0.126         0.113         0.0474          0.0109
+ff_n40C_1v95   0.091         0.082         0.0478          0.0101
+=============  ============  ============  ==============  ==============
+
+The hclk pin drives the hclk multiplexer's input alone: 0.218 ns at ss after
+the driving cell, with 0.0034 pF of cell input and 0.0585 pF of wire.
 
 The figures of run r18 (release 1.1), on extracted wires, are listed in the
-table below. At the slow corner the build misses the insertion limit of
-clk_smp (signoff/pending), so the top must plan for the slow-corner
-insertion shown. The skew within each domain passes at every
-corner since the clock balance pass on extracted wires.
+table below. Insertion is given from the pin, which is run r18's own report
+(counted through the driving cell) less the pin arrival above. At the slow
+corner the build misses the insertion limit of clk_smp (signoff/pending),
+so the top must plan for the slow-corner insertion shown. The skew within
+each domain passes at every corner since the clock balance pass on
+extracted wires.
 
 =============  ==========================  ==========================
 Corner         Worst insertion, ns         Worst skew in a domain, ns
 =============  ==========================  ==========================
-ss_100C_1v60   3.909 (clk_smp)             0.311 (clk_smp), 0.334 (scan)
-tt_025C_1v80   2.242 (clk_smp)             0.196 (clk_blk), 0.226 (scan)
-ff_n40C_1v95   1.509 (clk_smp)             0.138 (clk_blk), 0.158 (scan)
+ss_100C_1v60   3.701 (clk_smp)             0.311 (clk_smp), 0.334 (scan)
+tt_025C_1v80   2.116 (clk_smp)             0.196 (clk_blk), 0.226 (scan)
+ff_n40C_1v95   1.418 (clk_smp)             0.138 (clk_blk), 0.158 (scan)
 =============  ==========================  ==========================
 
-The insertion of clk_blk at ss is 3.863 ns and of clk_eq 3.855 ns. The hclk
-registers see 1.67 ns at ss. The skew across a crossing is at most 0.264 ns
-at ss (section 2.4).
+From the pin, the insertion of clk_blk at ss is 3.655 ns and of clk_eq
+3.647 ns. The hclk registers see 1.45 ns at ss from their pin. The skew
+across a crossing is at most 0.264 ns at ss (section 2.4). The spine of the
+present flow (section 5.2) replaces these figures at release 1.2.
 
 5.4 Phase after reset
 ---------------------

@@ -23,10 +23,10 @@ estimates.
 | Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r18, `make check-loop` |
 | Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r18, sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r18) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; the four survivors change no port (run r17, section 8) | r18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the SRAM access counts; survivors 4, 102 and 110 shown unreachable under the schedule by SBY proofs (tests/formal) | r21 (r18: 29 of 30, 17 of 20) |
 | Setup at ss_100C_1v60, routed | no negative slack | +0.065 ns, no endpoint missing | r18 |
 | Hold, removal in every mode and corner | no negative slack | +0.048 ns worst (ff) | r18 |
-| Insertion delay at ss | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.909 ns clk_smp (over), 3.863 ns clk_blk, 3.855 ns clk_eq (2.242 ns at tt) | r18, clock reports |
+| Insertion delay at ss, from the pin | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.701 ns clk_smp (over), counted from the pin; 3.909 ns as release 1.1's report counted it, through the driving cell of the constraints (0.208 ns); clk_blk 3.863 ns and clk_eq 3.855 ns in that count | r18, clock reports; r19 for the pin's arrival |
 | Skew within a domain, across crossings | 0.6 ns | 0.334 ns in scan mode and 0.311 ns in clk_smp at ss, 0.264 ns across; 0.226 ns at tt | r18, clock and crossing skew reports |
 | Clock-pin slew at tt | 150 ps | no pin over (worst 103 ps) | r18 |
 | Slew and load limits | none over | none over at any corner | r18 |
@@ -38,7 +38,7 @@ estimates.
 | Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r18 |
 | RTL against final netlist | equal | equal (562 of 32,785 points on random cycles) | r18 |
 | Antennas | none | none | r18 |
-| Cells | about 36,000 planned | 89,886 after flat synthesis (corrected, specification 15.3) | r01 |
+| Cells | about 36,000 planned | 89,886 after the first flat synthesis (corrected, specification 15.3); 95,166 synthesized in release 1.1 | r01, r18 |
 | Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
 The figures are those of run r18 (release 1.1, commit c705e21), one make
