@@ -163,8 +163,11 @@ stint_fde.lef                    OpenROAD  class BLOCK, every signal pin on
                                            supply pins on met4 and met5 only,
                                            obstructions over the outline on
                                            met1 to met4 and none on met5
-stint_fde.lef with stint_fde.v   Python    antenna areas on every pin that
-                                           the netlist connects, on no other
+stint_fde.lef with stint_fde.v   Python    signal pins equal to the
+                                           netlist's ports, with the same
+                                           directions; an antenna area above
+                                           zero on every pin that the
+                                           netlist connects, on no other
 stint_fde.gds                    KLayout   one top cell stint_fde, outline
                                            equal to the abstract's, no empty
                                            cell, eight SRAMs, a label on
@@ -598,7 +601,10 @@ shift). In scan mode every input and output, scan ports included, has a
 budget of 0.0 to 10.0 ns against the test clock's mean arrival. The length of
 each chain, its lockup latches and its branches are written to
 build/flow/reports/scan_chains.rpt by the stitching stage, and the floorplan
-check verifies them on the final database.
+check verifies them on the final database. The scan shift simulation shifts
+every chain once as built and twice with the branch gates of two clocks
+delayed by 10 and 20 ns (clk_eq and clk_blk, then clk_eq and clk_smp), so
+that a chain that changes branch without its lockup latch loses a shift.
 
 10 SRAM views
 =============

@@ -64,7 +64,9 @@ which the project's own clock report checks (listed in signoff/pending).
 `bash .ci/run` installs the Debian packages it needs and runs `make ci` on
 eight threads. It runs the vector, table and ROM checks against their
 generators, the model's tests, the unit benches, the RTL at EXCESS_SPAN 8 and
-24 against the model, the schedule calculator, `signoff run --only
+24 against the model, each with noise prediction off on the committed span
+sets and on (NP_COEF 0xfd06f428) on vectors that the span test writes from
+the model, the schedule calculator, `signoff run --only
 lock,design,bench`, `--only coverage` and `--only mutants`. Beside these, the
 flow runs in a build of its own (build/ci/flow) through scan stitching, with
 global placement not timing-driven, and the stitched database is legalized
@@ -79,16 +81,20 @@ insertion delay and skew for each mode and corner split into trunk and local
 parts, the skew across every crossing of the three sample clocks, the
 floorplan and scan targets on the final layout, the regeneration loop,
 four-state reset and clock-phase simulations of the synthesized and final
-netlists and a shift through every scan chain with no SRAM selected. `make
+netlists and a shift through every scan chain with no SRAM selected, once
+as built and twice with the branch gates of the later or the earlier clocks
+delayed by 10 and 20 ns, so that a chain that changes branch without its
+lockup latch loses a shift. `make
 handoff` writes the GDS, abstract LEF, netlist, Liberty for both modes and
 SPEF at each corner, standalone SDC of both modes and the crossing skew
 report, and reads every view back.
 
 `tests/checks/bad_inputs.sh BUILD OUTPUT [HANDOFF]` (outside CI, since it
-needs a routed build) plants 30 bad inputs and runs each own check on one
-of them. Its run on run r17's build is recorded in
-runs/checks_bad_inputs.rst, with the one case that passed at first and the
-checks that had no planted fault.
+needs a routed build) plants 38 bad inputs and runs each own check on one
+of them. Its run on run r17's build (30 cases) is recorded in
+runs/checks_bad_inputs.rst, with the eight cases added since, each run
+alone, and the checks that have no planted fault. The whole script has not
+been run again with the eight new cases.
 
 ## Layout of the repository
 
