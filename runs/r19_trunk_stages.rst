@@ -100,27 +100,46 @@ pin to tap driver input  6       5.13  1.803     0.582     1.222     1.162
 
 From the pin to the latest tap driver's input the trunk costs 0.464 ns/mm
 (2.385 ns over 5.13 mm) and to the earliest 0.413 ns/mm (2.110 ns over
-5.11 mm), against 0.238 ns/mm in the model. The difference goes here:
+5.11 mm), against 0.238 ns/mm in the model. Of the latest path's 1.16 ns of
+excess, 0.70 ns is in the cells and 0.26 ns in the wires, and the rest is
+the port's driving cell. The causes, in the order of their size, are these.
 
-- The stages into a split drive two stages' inputs (0.16 to 0.25 pF of pins)
-  and routed wires 20 to 46% longer than the distance between the stages
-  (0.92 to 1.73 mm for 0.63 to 1.44 mm), 0.16 to 0.32 pF of wire. Their
-  outputs leave with slews of 0.15 to 0.20 ns but reach the next inputs with
-  0.53 to 0.68 ns, so each next cell takes 0.31 to 0.32 ns against about
-  0.23 ns in the model, and each wire 0.07 to 0.19 ns. These stages carry
-  0.55 ns of the excess on the latest path.
-- The band root drives 1.6 mm of wire and its stage's inputs at 0.4 ns, and
-  the stage into the crowded tap's twenty drivers takes 0.25 ns over
-  0.34 mm. Each adds about 0.2 ns.
+- Pin load at the far end of long wires. The model has one two-inverter load
+  (0.082 pF) at each wire's end. The splits drive two sets of drivers and
+  the widened stages a third cell each, so the five trunk nets of the latest
+  path carry 0.852 pF of pins against 0.41 pF in the model. Behind 1.3 to
+  1.45 mm of wire the wide stages then receive slews of 0.53 to 0.68 ns
+  against 0.18 to 0.21 ns in the model, which in the ss Liberty table makes
+  each clkinv_16 0.14 to 0.18 ns slower, 0.4 to 0.45 ns over three stages.
+  The wires' own excess is mostly their resistance into this load. On the
+  placement estimates, taking away the other branch at each split made the
+  tap output 0.121, 0.087 and 0.069 ns earlier.
+- Widened stages loading the stage ahead, about 0.14 ns. The widening rounds
+  judge a stage by the slew at its own output pin (0.12 to 0.20 ns here),
+  while the next stage's inputs see 0.53 to 0.68 ns after the wire.
+- The band root, a clkbuf_16 (two inverters in series), takes 0.40 ns and
+  0.53 ns with its wire over 1.42 mm, 0.20 ns above a two-inverter stage.
+- The stage into the crowded tap's twenty drivers (0.158 pF) takes 0.30 ns
+  over 0.34 mm, and its slow edge makes the tap driver take 0.454 ns
+  against 0.274 ns at the earliest tap. A clkinv_16 stage takes 0.19 to
+  0.32 ns however short its wire, so the short hops of levels 1 and 2 cost
+  0.45 to 0.89 ns/mm.
 - The port's driving cell adds 0.207 ns, which the report now leaves out
   (section 2).
-- The tap driver takes 0.45 ns with its seven loads and 0.5 mm of wire.
+- Routed detours cost under 0.1 ns. The routed length is 1.25 times the
+  distance on the latest path and 1.11 times on the earliest, and the
+  model's median wire already holds a detour.
+
+These parts overlap and do not add exactly. The split what-ifs were made
+on placement estimates, since disconnecting pins of extracted nets changed
+nothing or stopped OpenROAD. The what-if script is not in the repository.
 
 The model's figure holds for a stage with one load on a straight wire. The
-H tree pays for its splits and detours in slow edges at every stage input,
-which a straight spine without splits does not have. That is the cause that
-the spine of run r20 removes. An H tree with the cause removed would need
-straight, unsplit stages, which is the spine, so no such H tree was tried.
+H tree pays for its splits in pin load and slow edges at every wide stage's
+input, which a straight spine without splits does not have. That is the
+cause that the spine of run r20 removes. An H tree with the cause removed
+would need unsplit stages, which is the spine, so no such H tree was
+tried.
 
 4 Not run or open
 =================
