@@ -58,12 +58,15 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # 2.5 h in this repair, where run r15 took 16 minutes for the whole stage.
 # With overflow allowed during the repair, and 5 overflow iterations a move,
 # the repair took 9 minutes on run r16's database. Overflow left by the
-# repair is resolved at its end.
+# repair is resolved at its end. The incremental route could not resolve it
+# after the spine's repair in run r22 (GRT-0116), so the nets are then
+# routed again whole, as at the start of the stage.
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion -congestion_iterations 5
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_timing.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_final.rpt
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
