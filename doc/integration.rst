@@ -340,9 +340,9 @@ about 0.93 mm apart. No clock wire crosses the macro row. Eight clkbuf_16
 taps per band stand on the spine's line at equal intervals, and a tap behind
 an odd number of stages has an inverter ahead of it, so that the clock is
 not inverted. The last stage carries the three farthest taps, and every
-other tap is delayed to their arrival by pairs of inverters. The spine and
-the taps' outputs are routed on met3 and met4 with double width and
-spacing. The tree is drawn over the outline in runs/clock_tree.png.
+other tap is delayed to their arrival by clock buffers. The spine routes
+on met3 and met4 without a non-default rule. The tree is drawn over the
+outline in runs/clock_tree.png.
 Releases 1.0 and 1.1 built each band's trunk as a balanced H into the
 eight taps instead (flow/clock_htree.tcl).
 

@@ -868,20 +868,32 @@ taps                eight clkbuf_16 per band at the middles of eight equal
                     odd number of stages has a clkinv_16 ahead of it
 last stage          carries the three farthest taps, which need no polarity
                     inverter
-padding             pairs of sky130_fd_sc_hd__clkinv_4 between the spine and
+padding             sky130_fd_sc_hd__clkbuf_8 buffers between the spine and
                     a tap, shared by all its drivers
 branch gates        sdlclkp_4, each into at most four clkbuf_16 leaves
 ==================  ========================================================
+
+The spine routes on met3 and met4 without a non-default rule. The trunk's
+double width and spacing rule of the H tree stopped the spine's global
+route twice in its incremental routes (run r22), and the extraction gives
+the wider wire no lower resistance (run r11). The tree is built on the
+wire figures of a minimum-width met3 signal net (300 ohm/mm, 0.2 pF/mm,
+run r11) rather than the figures fitted to the H tree's detours, because a
+near tap padded for wire delay that the routed spine does not have would
+end late, and the balance on extracted wires can only add delay.
 
 The spine is driver-limited, and its delay per millimetre barely depends on
 the spacing (run r11). The last stage stands before the last three taps
 rather than the last one, because a far tap behind a polarity inverter was
 the latest of the tree (run r20). The taps farthest from the pin set the
-latency, and every other tap is padded up to them. A tap gets pairs of
-inverters until its latest branch reaches the latest branch of the tree, so
-that a few cells shared by all its gates make up the gap and track the
-spine's inverters from ss to ff. New pairs go in at the spine's end of the
-chain, so the stage into the tap's drivers stays a strong cell.
+latency, and every other tap is padded up to them. A tap gets clock
+buffers, inverter pairs that track the spine's inverters from ss to ff,
+until its latest branch is within a buffer's delay of the latest branch of
+the tree before padding. A round adds one buffer to each tap still short by
+more than the delay that its last buffer added (0.45 ns assumed before the
+first), at the spine's end of the chain, and measures again. A target
+taken again each round chased the padding upward, since a buffer into a
+tap's drivers behind a slow stub takes over 0.4 ns (run r22).
 
 Every flop sits behind one clock gate cell (sky130_fd_sc_hd__sdlclkp_4) fed by
 the tap nearest it in its band. The gates of clk_eq and clk_blk are cloned
