@@ -191,6 +191,10 @@ Bench simulation, 12 runs       8.3 s           8.6 s           7.9 s
 6 Not run or open
 =================
 
+- With the changed models in the repository, the mutant check of a local
+  CI run (``.ci/run`` on a clean clone of commit 1a41302, empty HOME) passed
+  in 608 s with survivors 4, 102 and 110 only, and its bench and coverage
+  passed.
 - With the changed models in the repository, ``make unit-test`` passed
   (280 s), ``make span-test`` passed (719 s) and ``make check-loop`` passed
   (364 s, 113 blocks, longest regeneration loop 70 clk_smp cycles).
