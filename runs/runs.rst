@@ -60,4 +60,21 @@ r18   c705e21   release 1.1: clean    0.065   -        0.048    0         0     
                 clone, one make
                 signoff and make
                 handoff; signed off
+r19   c705e21   clean clone to        -       -        -        0         -      -               r19_trunk_stages
+                detailed routing
+                (stopped); insertion
+                from the pin, trunk
+                stage table
+r20   384114d   spine trials at the   -       -        -        -         -      -               r20_spine_trials
+      to        clock tree on run
+      b65a6a9   r19's placement
+r21   222df6e   SRAM access counts,   -       -        -        -         -      -               r21_mutant_tests
+                reset cases, SBY
+                proofs of three
+                mutants
+r22   1a41302   spine: clock tree     -       -        -        0         0      -               r22_spine_run
+                to detailed routing
+                in seven attempts
+                (stopped in the
+                antenna stage)
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

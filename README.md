@@ -103,13 +103,13 @@ been run again with the eight new cases.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench |
 | model/ | bit-accurate reference model, vector generator, performance run |
-| tests/ | vector sets (cases/), macro models, unit and span benches, the own checks on planted bad inputs (checks/) |
+| tests/ | vector sets (cases/), macro models, unit and span benches, SBY proofs of three mutants' unreachable states (formal/), the own checks on planted bad inputs (checks/) |
 | constraints/ | one SDC per mode |
 | flow/ | ORFS synthesis settings and the OpenROAD stages |
-| scripts/ | generators, schedule calculator, floorplan check |
+| scripts/ | generators, schedule calculator, floorplan check, clock and crossing reports, trunk stage table, pictures |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review |
-| runs/ | runs table, run records, layout picture |
+| runs/ | runs table, run records, layout picture, the clock tree and the units over the outline (`make pictures`) |
 
 ## Status
 
@@ -139,13 +139,37 @@ insertion; clock-pin slew; the rtl comparison; routing with no router
 marker; equivalence, structure, crossings, gate simulation, power, IR drop,
 DRC and LVS passing in sign-off; the crossing skew report; the phase of the
 divided clocks after reset; the scan shift with every SRAM deselected; the
-hand-off views and their read-back; CI in about 10 minutes.
+hand-off views and their read-back; CI in about 10 minutes at release 1.1
+(1,187 s in a local run of commit 1a41302 beside a flow run, after the span
+test gained its runs with noise prediction on).
 
-Open at release 1.1 (run r18; the row of signoff/pending at commit c705e21):
+Open at release 1.1 (run r18; the row of signoff/pending at commit c705e21,
+with the insertion now counted from the pin):
 
 | Miss | Figure at ss | Cause |
 |---|---|---|
-| Insertion delay, own clock report | clk_smp 3.909 ns (3.5); clk_blk 3.863 ns and clk_eq 3.855 ns meet 4.0; tt and ff pass | the trunk takes up to 2.82 ns against its 1.5 ns budget, after three trunk designs (runs r10, r12 and r17) |
+| Insertion delay, own clock report | clk_smp 3.701 ns from the pin (3.909 ns through the driving cell, as release 1.1 counted it) against 3.5; clk_blk and clk_eq meet 4.0; tt and ff pass | the H trunk costs 0.46 ns/mm against 0.24 modelled, in the far-end load and slow edges of its split stages (run r19), after three trunk designs (runs r10, r12 and r17) |
+
+Release 1.1 stays buildable from its commit: a clean clone checked out at
+c705e21 rebuilds and signs it off with the commands above.
+
+After release 1.1, main counts insertion from the block pin in the clock
+and crossing skew reports (run r19), and its flow builds a fourth tree, a
+spine per band with the balance at the taps (Stint-FDE specification,
+section 16.3). On the same placement and estimates the spine read 3.224 to
+3.471 ns at ss against 3.670 ns for release 1.1's H tree, with skew within
+0.42 ns at every corner and mode (run r20). Its first full run (run r22)
+reached detailed routing after fixes to the global route stage and the tap
+padding. Before the clock balance on extracted wires it reads 3.473 ns for
+clk_smp at ss from the pin (release 1.1's tree at the same point: 3.569 ns,
+run r19), 1.968 ns at tt and 1.309 ns at ff, with the scan-mode skew at ss
+(0.639 ns) still over 0.6 ns until that balance pass. Main is therefore
+not signed off: no make signoff of it has run to the end, and release 1.2
+waits for one from a clean clone. The SRAM
+models now count every port's accesses, which catches mutant 100, and SBY
+proofs show mutants 4, 102 and 110 unreachable under the schedule (run
+r21). The own checks have eight more planted bad inputs, each run alone
+(runs/checks_bad_inputs.rst).
 
 Release 1.0 (commit 64d3238, run r15) was SIGNOFF OPEN, with 332 pins over
 slew, one SRAM output over its load and 9 nets over the antenna ratio, and
