@@ -245,9 +245,12 @@ reference.
        its band, padded like every other tap to the latest branch. The hclk
        registers are in the scan-mode balance and clock report. In
        functional mode hclk comes from its own pin.
-     - Scan-mode clock reports of the trial trees at ss, tt and ff
-       (run r20); scan-mode hold at ff and the clock reports of the full
-       run.
+     - Scan-mode clock reports of the trial trees at ss, tt and ff, with
+       the hclk registers inside the spread (run r20). On extracted wires
+       before the balance pass they were 0.19 ns early at ss, a skew of
+       0.639 ns (run r22); the balance pass that delays the mux's test
+       input and scan-mode hold at ff after it have not yet run on the
+       spine.
    * - C7
      - A budget of 3.15 ns counted the root, tap and local parts too low. At
        0.25 ns/mm the spine takes 1.35 ns, one clkbuf_16 root into 1.25 to
@@ -262,7 +265,8 @@ reference.
        0.2 ns of spread, 3.3 ns in all. The stages are placed so that the
        farthest taps need no polarity inverter, and the spine runs on met3.
      - Trial trees at the clock tree stage, trunk and local parts per tap
-       (run r20); clock reports of the full run.
+       (run r20); clock reports of the full run after detailed routing,
+       3.473 ns at ss before the balance pass (run r22).
    * - C8
      - The clock report counted insertion from the clock's ideal source,
        through the driving cell that the constraints put on the port. That
