@@ -77,4 +77,10 @@ r22   1a41302   spine: clock tree     -       -        -        0         0     
                 in seven attempts
                 (stopped in the
                 antenna stage)
+r24   1a41302   r22's build on from   -       -        -        -         0      -               r24_spine_balance
+                detailed routing:
+                antenna rounds and
+                clock balance
+                (stopped in ECO
+                setup)
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================
