@@ -105,10 +105,12 @@ read_db $::env(FINAL_DB)
 set block [ord::get_db_block]
 set out $::env(BAD_DB)
 
-# south tap at the smallest clock buffer
+# south tap at a delay buffer of the smallest drive. On the spine of run
+# r23 the smallest clock buffer (clkbuf_1) there raised the skew at tt to
+# 0.596 ns only, under the limit, so that plant was no longer a bad input.
 set tap [$block findInst clock_tap_south_5]
 set strong [$tap getMaster]
-$tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+$tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
 write_db $out/slow_tap.odb
 $tap swapMaster $strong
 
@@ -170,11 +172,11 @@ judge floorplan "database missing" "$logs/missing.log" "^ERROR +FileNotFoundErro
 # The real build passes both at tt, so that corner shows the planted fault.
 spef=$flow/handoff/stint_fde_tt_025C_1v80.spef
 logs=$output/clock
-if made clock_report "south tap at clkbuf_1, func tt" "$flow/final.odb" "$databases/slow_tap.odb"; then
+if made clock_report "south tap at clkdlybuf4s50_1, func tt" "$flow/final.odb" "$databases/slow_tap.odb"; then
   run "$logs/slow_tap.log" env CLOCK_DB="$databases/slow_tap.odb" CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 \
       CLOCK_SPEF="$spef" CLOCK_VIEWS="$flow/views" CLOCK_REPORT="$logs/slow_tap.rpt.new" \
       $openroad -no_init -no_splash -threads "$threads" -exit scripts/clock_report.tcl
-  judge clock_report "south tap at clkbuf_1, func tt" "$logs/slow_tap.log" "skew [0-9.]+ ns over 0.6 ns"
+  judge clock_report "south tap at clkdlybuf4s50_1, func tt" "$logs/slow_tap.log" "skew [0-9.]+ ns over 0.6 ns"
 fi
 
 run "$logs/missing_spef.log" env CLOCK_DB="$flow/final.odb" CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 \
@@ -183,11 +185,11 @@ run "$logs/missing_spef.log" env CLOCK_DB="$flow/final.odb" CLOCK_MODE=func CLOC
 judge clock_report "SPEF missing, func tt" "$logs/missing_spef.log" "^(\[ERROR|Error)"
 
 logs=$output/crossing
-if made crossing_skew "south tap at clkbuf_1, func tt" "$flow/final.odb" "$databases/slow_tap.odb"; then
+if made crossing_skew "south tap at clkdlybuf4s50_1, func tt" "$flow/final.odb" "$databases/slow_tap.odb"; then
   run "$logs/slow_tap.log" env CROSSING_DB="$databases/slow_tap.odb" CROSSING_MODE=func \
       CROSSING_CORNER=tt_025C_1v80 CROSSING_SPEF="$spef" CROSSING_REPORT="$logs/slow_tap.rpt" \
       FLOW_VIEWS="$flow/views" $openroad -no_init -no_splash -threads "$threads" -exit scripts/crossing_skew.tcl
-  judge crossing_skew "south tap at clkbuf_1, func tt" "$logs/slow_tap.log" "skew -?[0-9.]+ ns over 0.6 ns"
+  judge crossing_skew "south tap at clkdlybuf4s50_1, func tt" "$logs/slow_tap.log" "skew -?[0-9.]+ ns over 0.6 ns"
 fi
 
 run "$logs/missing_spef.log" env CROSSING_DB="$flow/final.odb" CROSSING_MODE=func \
