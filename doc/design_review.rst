@@ -248,9 +248,9 @@ reference.
      - Scan-mode clock reports of the trial trees at ss, tt and ff, with
        the hclk registers inside the spread (run r20). On extracted wires
        before the balance pass they were 0.19 ns early at ss, a skew of
-       0.639 ns (run r22); the balance pass that delays the mux's test
-       input and scan-mode hold at ff after it have not yet run on the
-       spine.
+       0.639 ns (run r22). After the balance pass, which delays the mux's
+       test input, the scan-mode skew at ss is 0.330 ns, and scan-mode hold
+       at ff passes in sign-off's slack check (run r23, commit 825f325).
    * - C7
      - A budget of 3.15 ns counted the root, tap and local parts too low. At
        0.25 ns/mm the spine takes 1.35 ns, one clkbuf_16 root into 1.25 to
@@ -266,7 +266,8 @@ reference.
        farthest taps need no polarity inverter, and the spine runs on met3.
      - Trial trees at the clock tree stage, trunk and local parts per tap
        (run r20); clock reports of the full run after detailed routing,
-       3.473 ns at ss before the balance pass (run r22).
+       3.473 ns at ss before the balance pass (run r22); 3.511
+       ns at ss after it, 0.011 ns over the limit (run r23, commit 825f325).
    * - C8
      - The clock report counted insertion from the clock's ideal source,
        through the driving cell that the constraints put on the port. That

@@ -77,6 +77,11 @@ r22   1a41302   spine: clock tree     -       -        -        0         0     
                 in seven attempts
                 (stopped in the
                 antenna stage)
+r23   825f325   clean clone, make     0.000   -        0.031    0         0      -               r23_release
+                signoff of the spine
+                to the GDS; sign-off
+                stopped in DRC (27
+                checks passed)
 r24   1a41302   r22's build on from   -       -        -        -         0      -               r24_spine_balance
                 detailed routing:
                 antenna rounds and
