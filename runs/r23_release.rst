@@ -25,7 +25,7 @@ stage ran again) and then tests/checks/bad_inputs.sh on it (section 6).
 
 The flow stages ran in 6 h 8 min, from the clone to the GDS. The sign-off
 command then ran and had passed 27 checks when the end of the session
-stopped it, about 65 minutes in, during DRC (section 2). Its own checks and
+stopped it, about 90 minutes in, during DRC (section 2). Its own checks and
 ``make handoff`` did not run in this clone.
 
 Stage times at 8 threads, in seconds:
@@ -97,8 +97,8 @@ printed::
 
 DRC and goals had not reported, so the record check wrote no
 runs/signoff.csv and the figures line was not printed. DRC had run
-sky130A_mr.drc to line 506 (li.5), one of its operations taking 1,716 s; run
-r18's whole DRC took 2,379 s. The mutant check caught 29 of 30 and 18 of 20
+sky130A_mr.drc (912 lines) to line 623, one of its operations taking 1,716
+s; run r18's whole DRC took 2,379 s. The mutant check caught 29 of 30 and 18 of 20
 in control logic, with survivors 4, 102 and 110, as in run r21. Static IR
 drop is 0.04% on VDD and 0.05% on VSS (estimates: the SRAMs have typical
 views only). The rtl comparison rests on random cycles for 561 of 32,785
@@ -131,7 +131,8 @@ The own checks of ``make signoff`` did not run in this clone. They ran in
 the second clone, on the copied build, with ``make -k signoff-checks
 NUM_CORES=4``, the same targets and command lines; the databases, netlists
 and views were those of this run, the hand-off SPEF those that the second
-clone extracted from them.
+clone extracted from them. They took 1,209 s and ended with status 2 (make
+stops with an error), since the clock report fails at ss.
 
 ==================================  ==================================================
 Check                               Result
@@ -143,7 +144,10 @@ crossing skew report                pass, worst 0.207 ns at ss (clk_blk to clk_s
 floorplan and scan check            12 of 12 pass
 regeneration loop                   pass, 70 clk_smp cycles in 113 blocks
 reset simulation                    pass on the synthesized and final netlists
-@@OWN2@@
+clock phase simulation              pass in 6 cases on both netlists
+scan shift                          pass, 8 chains, 10,699 flops, in three shifts
+                                    with and without late branch gates, no SRAM
+                                    selected
 ==================================  ==================================================
 
 The clock report at ss reads, in part::
@@ -220,7 +224,7 @@ checks and signoff/pending lists.
   release clone.
 - A clean-clone make signoff of the spine takes over 6 hours at 8 threads
   beside other runs (6 h 8 min to the GDS here, the sign-off command over
-  65 minutes more), which leaves no room within one session for the own
+  90 minutes more), which leaves no room within one session for the own
   checks, the hand-off and the records after it.
 - clk_smp's insertion delay at ss stays over its limit by 0.011 ns
   (section 4), after four tree designs (runs r10, r12, r17 and r20 to r23).

@@ -26,7 +26,7 @@ estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the SRAM access counts; survivors 4, 102 and 110 shown unreachable under the schedule by SBY proofs (tests/formal) | r21 (r18: 29 of 30, 17 of 20) |
 | Setup at ss_100C_1v60, routed | no negative slack | +0.065 ns, no endpoint missing | r18 |
 | Hold, removal in every mode and corner | no negative slack | +0.048 ns worst (ff) | r18 |
-| Insertion delay at ss, from the pin | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.701 ns clk_smp (over), counted from the pin; 3.909 ns as release 1.1's report counted it, through the driving cell of the constraints (0.208 ns); clk_blk 3.863 ns and clk_eq 3.855 ns in that count | r18, clock reports; r19 for the pin's arrival |
+| Insertion delay at ss, from the pin | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.701 ns clk_smp (over), counted from the pin; 3.909 ns as release 1.1's report counted it, through the driving cell of the constraints (0.208 ns); clk_blk 3.863 ns and clk_eq 3.855 ns in that count. Main's spine: 3.511 ns clk_smp (over by 0.011 ns), clk_blk 3.498 ns, clk_eq 3.464 ns; 1.968 ns at tt, 1.310 ns at ff | r18, clock reports; r19 for the pin's arrival; r23 for main |
 | Skew within a domain, across crossings | 0.6 ns | 0.334 ns in scan mode and 0.311 ns in clk_smp at ss, 0.264 ns across; 0.226 ns at tt | r18, clock and crossing skew reports |
 | Clock-pin slew at tt | 150 ps | no pin over (worst 103 ps) | r18 |
 | Slew and load limits | none over | none over at any corner | r18 |
@@ -91,10 +91,13 @@ report, and reads every view back.
 
 `tests/checks/bad_inputs.sh BUILD OUTPUT [HANDOFF]` (outside CI, since it
 needs a routed build) plants 38 bad inputs and runs each own check on one
-of them. Its run on run r17's build (30 cases) is recorded in
-runs/checks_bad_inputs.rst, with the eight cases added since, each run
-alone, and the checks that have no planted fault. The whole script has not
-been run again with the eight new cases.
+of them. Its runs on run r17's build (30 cases) and on run r23's build
+(35 of 38 cases reported before the run was stopped, 32 failed as expected) are recorded in runs/checks_bad_inputs.rst, with the checks
+that have no planted fault. On run r23's spine the slowed-tap plant of the
+clock and crossing skew reports no longer broke the skew limit (0.596 ns at
+tt), so its two cases and the hand-off case built on its report were missed
+there; the plant is now a stronger delay buffer, which fails both reports
+when run alone.
 
 ## Layout of the repository
 
@@ -160,12 +163,18 @@ section 16.3). On the same placement and estimates the spine read 3.224 to
 3.471 ns at ss against 3.670 ns for release 1.1's H tree, with skew within
 0.42 ns at every corner and mode (run r20). Its first full run (run r22)
 reached detailed routing after fixes to the global route stage and the tap
-padding. Before the clock balance on extracted wires it reads 3.473 ns for
-clk_smp at ss from the pin (release 1.1's tree at the same point: 3.569 ns,
-run r19), 1.968 ns at tt and 1.309 ns at ff, with the scan-mode skew at ss
-(0.639 ns) still over 0.6 ns until that balance pass. Main is therefore
-not signed off: no make signoff of it has run to the end, and release 1.2
-waits for one from a clean clone. The SRAM
+padding. Run r23, one `make signoff NUM_CORES=8 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--record` of commit 825f325 from a clean clone, took the
+spine through every stage to the final database and GDS in 6 h 8 min.
+After the clock balance on extracted wires it reads 3.511 ns for clk_smp at
+ss from the pin (release 1.1: 3.701 ns), 0.011 ns over the limit, clk_blk
+3.498 ns and clk_eq 3.464 ns, 1.968 ns at tt and 1.310 ns at ff, with skew
+within 0.33 ns in every domain and mode and 0.21 ns across crossings
+(runs/r23_release.rst). Its sign-off command passed 27 checks, slack,
+electrical, antenna, LVS, equivalence, rtl and mutants among them, and was
+still in DRC when the session's end stopped it, so the run has no verdict.
+Main is therefore not signed off, and release 1.2 is not made: release 1.1
+stays the signed-off release. The SRAM
 models now count every port's accesses, which catches mutant 100, and SBY
 proofs show mutants 4, 102 and 110 unreachable under the schedule (run
 r21). The own checks have eight more planted bad inputs, each run alone
