@@ -347,4 +347,115 @@ edited the same way, then failed::
 
    clk_smp to clk_eq: skew 0.868 ns over 0.6 ns
 
-The whole script was not run again with that change.
+The whole script was not run again with that change in this run; section 8
+runs it.
+
+8 Full run with the delay-buffer plant
+======================================
+
+tests/checks/bad_inputs.sh of commit 339991b, which plants the slowed tap as
+a clkdlybuf4s50_1, ran in full at 4 threads on the same copy of run r23's
+build and hand-off folder as section 7, beside the end of release 1.2's
+sign-off command::
+
+   THREADS=4 tests/checks/bad_inputs.sh BUILD OUTPUT
+
+It took 4,268 s and ended with::
+
+   38 cases, 38 failed as expected, 0 not
+
+and exit status 0. Every case failed as expected, the slowed tap of the
+clock and crossing skew reports (0.937 and 0.868 ns at tt) and the hand-off
+case built on that crossing report among them. The table lists each case
+with the failure that it showed; BUILD and OUTPUT stand for the build and
+output folders of the command.
+
+==============  ==============================  ==============================  ================================================
+Check           Bad input                       Expected failure                Seen
+==============  ==============================  ==============================  ================================================
+floorplan       u_dec macro turned to MX        FAIL macro orientation          FAIL  macro orientation      u_dec.u_macro MX
+floorplan       lockup latch scan_lockup_3_0    FAIL scan chains, chain         FAIL  scan chains            8 chains of [1501,
+                bypassed                        changes branch without a        1501, 1501, 1501, 1501, 1501, 1498, 195], 0 scan
+                                                lockup latch                    flops on none
+floorplan       settings at 50 % utilization    FAIL starting utilization       FAIL  starting utilization   44.94 % (setting 50
+                                                                                %, target 45 %)
+floorplan       database missing                ERROR FileNotFoundError: no     ERROR  FileNotFoundError: no readable database
+                                                readable database               OUTPUT/databases/missing.odb
+clock_report    south tap at clkdlybuf4s50_1,   skew over 0.6 ns                clk_smp skew 0.937 ns over 0.6 ns
+                func tt
+clock_report    SPEF missing, func tt           Error or [ERROR line            Error: clock_report.tcl, 50 cannot read file
+                                                                                OUTPUT/clock/missing.spef.
+crossing_skew   south tap at clkdlybuf4s50_1,   skew over 0.6 ns                clk_smp to clk_eq: skew 0.868 ns over 0.6 ns
+                func tt
+crossing_skew   SPEF missing, func tt           CROSSING_SPEF: cannot read      Error: crossing_skew.tcl, 38 CROSSING_SPEF:
+                                                                                cannot read OUTPUT/crossing/missing.spef
+check_loop      pass 2 forward frame 219        FAIL: loop_bench exited with 1  FAIL: loop_bench exited with 1 (log
+                cycles late                                                     OUTPUT/loop/late_pass2/run.test=main.log)
+check_loop      pass 2 input stamped 219        blocks over 288 clk_smp cycles  FAIL: 113 of 113 blocks over 288 clk_smp cycles
+                cycles late                                                     (longest 289)
+check_loop      no verilator on PATH            FAIL: verilator is not on PATH  FAIL: verilator is not on PATH
+gate_reset      irq_status[0], irq_enable[0]    ERROR ... irq is x              ERROR 143.100 ns: irq is x
+                unreset
+gate_phase      phase[0] set by reset, not      phase cases did not pass        FAIL: OUTPUT/gate/phase_set.v: 6 of 6 phase
+                cleared                                                         cases did not pass (logs in OUTPUT/gate/...
+gate_scan       SCE of phase[1] tied low        SCAN ERROR: chain N             SCAN ERROR: chain 3: 1501 flops traced, pattern
+                                                                                never comes back whole
+gate_scan       csb1 of u_dec tied low          SRAM accesses during shift      SRAM accesses during shift: 1757 (csb low 1757,
+                                                above 0                         unknown 0)
+gate_scan       lockup latch scan_lockup_3_0 a  SCAN ERROR: chain 3 ...         SCAN ERROR: chain 3: 1501 flops traced, pattern
+                buffer                          pattern back after (one shift   back after 1500 shifts
+                                                short)
+gate_scan       synthesized netlist, no chains  FAIL: ... chain or scan flop    FAIL: BUILD/flow/synth.v: chain 0: net
+                                                                                scan_in[0] after 0 flops reaches no scan fl
+check_handoff   tt SPEF missing                 FAIL: missing                   FAIL: missing stint_fde_tt_025C_1v80.spef
+                                                stint_fde_tt_025C_1v80.spef
+check_handoff   ss SPEF cut at 60 MB            FAIL: ...                       FAIL: Error: check_handoff_timing.tcl, 53
+                                                stint_fde_ss_100C_1v60.spef     read_spef $spef: Error: 1670 OUTPUT/handoff/shor
+check_handoff   func ss Liberty without pin     FAIL: ... ports missing, such   FAIL: stint_fde_func_ss_100C_1v60.lib: 1 ports
+                irq                             as irq                          missing, such as irq
+check_handoff   func ff Liberty a copy of ss    FAIL: ... stint_fde_func_ff_n4  FAIL: stint_fde_func_ff_n40C_1v95.lib: no cell
+                                                0C_1v95.lib                     stint_fde in library stint_fde_func_ff_n40C_1v95
+check_handoff   func ff Liberty with ss delays  FAIL: N arcs not slower at ss   FAIL: 158 arcs not slower at ss than at tt and
+                                                than at tt                      at tt than at ff, such as ['ahb_rdata[0] hclk
+                                                                                rising_edge cell\_
+check_handoff   crossing summary without scan   FAIL: 5 sessions with 5         FAIL: 5 sessions with 5 verdicts, not one for
+                ff                              verdicts                        each mode and corner
+check_handoff   crossing summary with a FAIL    FAIL: ... sessions FAIL         crossing_skew.rpt          python         0.0
+                session                                                         FAIL
+check_handoff   abstract without pin irq        FAIL: 1 ports of the netlist    FAIL: 1 ports of the netlist without a pin, such
+                                                without a pin                   as irq
+check_handoff   antenna areas of s_axis_tvalid  FAIL: 1 connected pins without  FAIL: 1 connected pins without an antenna area
+                at 0                            an antenna area above zero      above zero, such as s_axis_tvalid
+check_handoff   GDS without the label of irq    FAIL: 1 pins of the abstract    FAIL: 1 pins of the abstract without a label on
+                                                without a label                 their shape, such as ['irq']
+check_handoff   scan.sdc reads PDK_ROOT         FAIL: line N reads an           FAIL: line 88 reads an environment variable: set
+                                                environment variable            lib_folder $::env(PDK_ROOT)/sky130A/libs.ref/sky
+                                                                                130_fd_sc_hd/
+check_handoff   func.sdc without its generator  FAIL: no line names the         FAIL: no line names the generator
+                line                            generator
+check_vectors   one expected output word        differs from the generator      differs from the generator: OUTPUT/repo_vectors/
+                changed                                                         tests/cases/main/expected.hex
+model_test      one expected output word        FAILED ...                      FAILED model/test_model.py::test_vectors_match_g
+                changed                         test_vectors_match_generator    enerator - AssertionError: as...
+gen_twiddle     twiddle of point 0 changed      is not up to date               OUTPUT/repo_twiddle/rtl/fde_twiddle_rom.sv is
+                                                                                not up to date
+gen_reciprocal  reciprocal of index 0 changed   files differ                    build/check/fde_reciprocal.sv
+                                                                                rtl/fde_reciprocal.sv differ: byte 395, line 12
+schedule        regenerator depth 226, not 7    regeneration loop under limit   regeneration loop under limit                -1
+                                                ... NEGATIVE                    NEGATIVE
+unit_test       regenerator lanes start on tap  FAILED tests/unit/regenerator   FAILED tests/unit/regenerator/test_regenerator.p
+                E-2                                                             y::test_regenerator - assert ...
+span_test       regenerator lanes start on tap  SPAN FAIL                       SPAN FAIL: E = 8, noise prediction off: bench
+                E-2                                                             did not pass
+unit_test       slicer word error one LSB       FAILED tests/unit/slicer        FAILED
+                larger                                                          tests/unit/slicer/test_slicer.py::test_slicer -
+                                                                                assert 1 == 0
+span_test       slicer word error one LSB       SPAN FAIL: E = 8, noise         SPAN FAIL: E = 8, noise prediction on (NP_COEF
+                larger                          prediction on                   0xfd06f428): bench did not pass
+==============  ==============================  ==============================  ================================================
+
+For the hand-off case of a crossing summary with a failing session, the
+Seen column shows the row of check_handoff's summary for crossing_skew.rpt
+(FAIL), which is the line that the script keeps; the case's log
+(OUTPUT/handoff/failed_summary.log) holds the finding itself, ``FAIL: 1
+mode and corner sessions FAIL``.
