@@ -250,7 +250,7 @@ reference.
        before the balance pass they were 0.19 ns early at ss, a skew of
        0.639 ns (run r22). After the balance pass, which delays the mux's
        test input, the scan-mode skew at ss is 0.330 ns, and scan-mode hold
-       at ff passes in sign-off's slack check (run r23, commit 825f325).
+       at ff passes in sign-off's slack check (run r23, release 1.2).
    * - C7
      - A budget of 3.15 ns counted the root, tap and local parts too low. At
        0.25 ns/mm the spine takes 1.35 ns, one clkbuf_16 root into 1.25 to
@@ -267,7 +267,7 @@ reference.
      - Trial trees at the clock tree stage, trunk and local parts per tap
        (run r20); clock reports of the full run after detailed routing,
        3.473 ns at ss before the balance pass (run r22); 3.511
-       ns at ss after it, 0.011 ns over the limit (run r23, commit 825f325).
+       ns at ss after it, 0.011 ns over the limit (run r23, release 1.2).
    * - C8
      - The clock report counted insertion from the clock's ideal source,
        through the driving cell that the constraints put on the port. That

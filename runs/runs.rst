@@ -77,11 +77,13 @@ r22   1a41302   spine: clock tree     -       -        -        0         0     
                 in seven attempts
                 (stopped in the
                 antenna stage)
-r23   825f325   clean clone, make     0.000   -        0.031    0         0      -               r23_release
-                signoff of the spine
-                to the GDS; sign-off
-                stopped in DRC (27
-                checks passed)
+r23   825f325   release 1.2: clean    0.0004  -        0.031    0         0      932,918 um2     r23_release
+                clone, make signoff
+                of the spine (again
+                after the sign-off
+                was stopped in DRC)
+                and make handoff;
+                signed off
 r24   1a41302   r22's build on from   -       -        -        -         0      -               r24_spine_balance
                 detailed routing:
                 antenna rounds and

@@ -19,31 +19,31 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 clk_smp per block | 2,048 | r18, bench workload run, `FIGURE block_cycles` |
-| Regeneration loop | at most 288 clk_smp | 70 in all 101 blocks | r18, `make check-loop` |
-| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r18, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r18) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the SRAM access counts; survivors 4, 102 and 110 shown unreachable under the schedule by SBY proofs (tests/formal) | r21 (r18: 29 of 30, 17 of 20) |
-| Setup at ss_100C_1v60, routed | no negative slack | +0.065 ns, no endpoint missing | r18 |
-| Hold, removal in every mode and corner | no negative slack | +0.048 ns worst (ff) | r18 |
-| Insertion delay at ss, from the pin | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.701 ns clk_smp (over), counted from the pin; 3.909 ns as release 1.1's report counted it, through the driving cell of the constraints (0.208 ns); clk_blk 3.863 ns and clk_eq 3.855 ns in that count. Main's spine: 3.511 ns clk_smp (over by 0.011 ns), clk_blk 3.498 ns, clk_eq 3.464 ns; 1.968 ns at tt, 1.310 ns at ff | r18, clock reports; r19 for the pin's arrival; r23 for main |
-| Skew within a domain, across crossings | 0.6 ns | 0.334 ns in scan mode and 0.311 ns in clk_smp at ss, 0.264 ns across; 0.226 ns at tt | r18, clock and crossing skew reports |
-| Clock-pin slew at tt | 150 ps | no pin over (worst 103 ps) | r18 |
-| Slew and load limits | none over | none over at any corner | r18 |
-| Static IR drop | 3% per rail | 0.05% at 146.0 mW (estimate: SRAMs at 6 mW each) | r18 |
-| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.94% | r18, floorplan check |
-| Signal layers | met1 to met4 | met1 to met4 | r18, floorplan check |
-| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r18 |
-| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r18, `make gate-phase` |
-| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r18 |
-| RTL against final netlist | equal | equal (562 of 32,785 points on random cycles) | r18 |
-| Antennas | none | none | r18 |
-| Cells | about 36,000 planned | 89,886 after the first flat synthesis (corrected, specification 15.3); 95,166 synthesized in release 1.1 | r01, r18 |
+| Throughput | 2,048 clk_smp per block | 2,048 | r23, bench workload run, `FIGURE block_cycles` |
+| Regeneration loop | at most 288 clk_smp | 70 in all 113 blocks | r23, `make check-loop` |
+| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r23, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r23) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the SRAM access counts; survivors 4, 102 and 110 shown unreachable under the schedule by SBY proofs (tests/formal) | r21 and r23 (r18: 29 of 30, 17 of 20) |
+| Setup at ss_100C_1v60, routed | no negative slack | +0.0004 ns, no endpoint missing | r23 |
+| Hold, removal in every mode and corner | no negative slack | +0.031 ns worst (ff) | r23 |
+| Insertion delay at ss, from the pin | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.511 ns clk_smp (over by 0.011 ns); clk_blk 3.498 ns, clk_eq 3.464 ns; 1.968 ns at tt, 1.310 ns at ff (release 1.1: 3.701 ns clk_smp from the pin, 3.909 ns through the driving cell) | r23, clock reports (r18 and r19 for release 1.1) |
+| Skew within a domain, across crossings | 0.6 ns | 0.330 ns in scan mode and 0.291 ns in clk_smp at ss, 0.207 ns across; 0.234 ns at tt | r23, clock and crossing skew reports |
+| Clock-pin slew at tt | 150 ps | no pin over (worst 103 ps) | r23, sign-off clocks check |
+| Slew and load limits | none over | none over at any corner | r23 |
+| Static IR drop | 3% per rail | 0.05% at 144.9 mW (estimate: SRAMs at 6 mW each) | r23 |
+| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.94% | r23, floorplan check |
+| Signal layers | met1 to met4 | met1 to met4 | r23, floorplan check |
+| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r23 |
+| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r23, `make gate-phase` |
+| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r23 |
+| RTL against final netlist | equal | equal (561 of 32,785 points on random cycles) | r23 |
+| Antennas | none | none | r23 |
+| Cells | about 36,000 planned | 89,886 after the first flat synthesis (corrected, specification 15.3); 95,166 synthesized in release 1.2, as in release 1.1 | r01, r23 |
 | Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
-The figures are those of run r18 (release 1.1, commit c705e21), one make
-command from a clean clone, whose sign-off verdict is **SIGNOFF PASS**. One
-target of the specification stays missed: clk_smp's insertion delay at ss,
+The figures are those of run r23 (release 1.2, commit 825f325), from a
+clean clone, whose sign-off verdict is **SIGNOFF PASS**. One target of the
+specification stays missed: clk_smp's insertion delay at ss, by 0.011 ns,
 which the project's own clock report checks (listed in signoff/pending).
 
 ## Required tools
@@ -91,13 +91,13 @@ report, and reads every view back.
 
 `tests/checks/bad_inputs.sh BUILD OUTPUT [HANDOFF]` (outside CI, since it
 needs a routed build) plants 38 bad inputs and runs each own check on one
-of them. Its runs on run r17's build (30 cases) and on run r23's build
-(35 of 38 cases reported before the run was stopped, 32 failed as expected) are recorded in runs/checks_bad_inputs.rst, with the checks
-that have no planted fault. On run r23's spine the slowed-tap plant of the
-clock and crossing skew reports no longer broke the skew limit (0.596 ns at
-tt), so its two cases and the hand-off case built on its report were missed
-there; the plant is now a stronger delay buffer, which fails both reports
-when run alone.
+of them. Its runs are recorded in runs/checks_bad_inputs.rst, with the
+checks that have no planted fault. The last, on a copy of run r23's build
+and hand-off views, saw all 38 fail as expected (4,268 s at 4 threads). An
+earlier run there (35 of 38 cases reported before it was stopped) missed the
+slowed-tap plant of the clock and crossing skew reports, a clkbuf_1 that on
+the spine raised skew at tt only to 0.596 ns; the plant is now a
+clkdlybuf4s50_1.
 
 ## Layout of the repository
 
@@ -116,23 +116,39 @@ when run alone.
 
 ## Status
 
-**Release 1.1** is commit c705e21, built, signed off and handed off by run
-r18: one `make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`
-and one `make handoff` from a clean clone with an empty build folder
-(runs/r18_release.rst). Its verdict is **SIGNOFF PASS**: 29 checks pass,
-with no pin over slew or load and no net over the antenna ratio at any
-corner. Every own check passes except the clock report at ss, which fails on
-clk_smp's insertion delay, the one target of the specification that stays
-missed (signoff/pending).
+**Release 1.2** is commit 825f325, built, signed off and handed off by run
+r23 from a clean clone with an empty build folder (runs/r23_release.rst):
+`make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` built
+every stage to the GDS and was stopped in the sign-off command's DRC by the
+end of a session; the same command again in the same clone, with
+SIGNOFF_CORES=14, found every stage up to date, ran the whole sign-off
+command and the own checks, and was followed by one `make handoff`. Its
+verdict is **SIGNOFF PASS**: 29 checks pass, with no pin over slew or load
+and no net over the antenna ratio at any corner. Every own check passes
+except the clock report at ss, which fails on clk_smp's insertion delay,
+3.511 ns from the pin against 3.5 ns, the one target of the specification
+that stays missed (signoff/pending). Setup at ss is met with no margin
+(+0.0004 ns in the sign-off slack check).
+
+Release 1.2 builds the fourth clock tree, a spine per band with the balance
+at the taps (Stint-FDE specification, section 16.3), and counts insertion
+from the block pin in the clock and crossing skew reports (run r19).
+Against release 1.1 it takes clk_smp's insertion at ss from 3.701 to 3.511
+ns (from the pin), clk_blk from 3.655 to 3.498 ns and clk_eq from 3.647 to
+3.464 ns, with the skew at ss within 0.33 ns in every mode and 0.21 ns
+across crossings. The SRAM models count every port's accesses, which
+catches mutant 100, and SBY proofs show mutants 4, 102 and 110 unreachable
+under the schedule (run r21). The own checks plant 38 bad inputs
+(runs/checks_bad_inputs.rst).
 
 The RTL is frozen at commit 6c3dc4e, with one later change that the run r12
 setup report called for (specification, section 1).
 
-Closed at release 1.1: the specification, interface, review and integration
+Closed at release 1.2: the specification, interface, review and integration
 documents; the reference model and its vectors; the RTL at E = 8; the
 testbench (bit-exact against the model, block period 2,048), coverage and
 mutants above their bars; constraints of both modes; the flow from
-synthesis through scan stitching, a clock root and trunk for each band and
+synthesis through scan stitching, a spine per band with padded taps and
 the tree, repair, routing, antenna repair in rounds with a connectivity
 check after every incremental route, clock balance on extracted wires, the
 ECO setup, resize, hold and scan-hold passes, and GDS; setup, hold and
@@ -142,50 +158,33 @@ insertion; clock-pin slew; the rtl comparison; routing with no router
 marker; equivalence, structure, crossings, gate simulation, power, IR drop,
 DRC and LVS passing in sign-off; the crossing skew report; the phase of the
 divided clocks after reset; the scan shift with every SRAM deselected; the
-hand-off views and their read-back; CI in about 10 minutes at release 1.1
-(1,187 s in a local run of commit 1a41302 beside a flow run, after the span
-test gained its runs with noise prediction on).
+hand-off views and their read-back; CI in about 10 to 17 minutes (989 s for
+the last landing).
 
-Open at release 1.1 (run r18; the row of signoff/pending at commit c705e21,
-with the insertion now counted from the pin):
+Open at release 1.2 (run r23; the row of signoff/pending):
 
 | Miss | Figure at ss | Cause |
 |---|---|---|
-| Insertion delay, own clock report | clk_smp 3.701 ns from the pin (3.909 ns through the driving cell, as release 1.1 counted it) against 3.5; clk_blk and clk_eq meet 4.0; tt and ff pass | the H trunk costs 0.46 ns/mm against 0.24 modelled, in the far-end load and slow edges of its split stages (run r19), after three trunk designs (runs r10, r12 and r17) |
+| Insertion delay, own clock report | clk_smp 3.511 ns from the pin against 3.5 (release 1.1: 3.701 ns); clk_blk and clk_eq meet 4.0; tt and ff pass | the clock balance on extracted wires raises each branch's mean to the slowest functional branch's (about 3.50 ns from the pin), and the registers of a branch spread around its mean, so the latest one (tap north 2) ends 0.011 ns over; the spine is the fourth tree, after runs r10, r12 and r17 |
 
-Release 1.1 stays buildable from its commit: a clean clone checked out at
-c705e21 rebuilds and signs it off with the commands above.
+A clean-clone `make signoff` of release 1.2 took about 8 h 14 min in all,
+more than one session allows: 6 h 8 min at 8 threads from the clone to the GDS (run r23, with
+another run beside it for the first 4.6 hours), then 2 h 6 min
+for the sign-off command (91 min, 5,437 s of it in DRC) and the own checks
+(35 min) at SIGNOFF_CORES=14, with a 4-thread run beside it for most of
+that time.
 
-After release 1.1, main counts insertion from the block pin in the clock
-and crossing skew reports (run r19), and its flow builds a fourth tree, a
-spine per band with the balance at the taps (Stint-FDE specification,
-section 16.3). On the same placement and estimates the spine read 3.224 to
-3.471 ns at ss against 3.670 ns for release 1.1's H tree, with skew within
-0.42 ns at every corner and mode (run r20). Its first full run (run r22)
-reached detailed routing after fixes to the global route stage and the tap
-padding. Run r23, one `make signoff NUM_CORES=8 SIGNOFF_CORES=8
-SIGNOFF_FLAGS=--record` of commit 825f325 from a clean clone, took the
-spine through every stage to the final database and GDS in 6 h 8 min.
-After the clock balance on extracted wires it reads 3.511 ns for clk_smp at
-ss from the pin (release 1.1: 3.701 ns), 0.011 ns over the limit, clk_blk
-3.498 ns and clk_eq 3.464 ns, 1.968 ns at tt and 1.310 ns at ff, with skew
-within 0.33 ns in every domain and mode and 0.21 ns across crossings
-(runs/r23_release.rst). Its sign-off command passed 27 checks, slack,
-electrical, antenna, LVS, equivalence, rtl and mutants among them, and was
-still in DRC when the session's end stopped it, so the run has no verdict.
-Main is therefore not signed off, and release 1.2 is not made: release 1.1
-stays the signed-off release. The SRAM
-models now count every port's accesses, which catches mutant 100, and SBY
-proofs show mutants 4, 102 and 110 unreachable under the schedule (run
-r21). The own checks have eight more planted bad inputs, each run alone
-(runs/checks_bad_inputs.rst).
+Releases 1.1 and 1.0 stay buildable from their commits: a clean clone
+checked out at c705e21 or 64d3238 rebuilds and signs it off with the
+commands of its own README. Release 1.1 (commit c705e21, run r18) was
+SIGNOFF PASS with clk_smp's insertion at 3.701 ns from the pin (3.909 ns as
+its report counted it, through the driving cell of the constraints), after
+an H tree per band (runs/r18_release.rst).
 
 Release 1.0 (commit 64d3238, run r15) was SIGNOFF OPEN, with 332 pins over
 slew, one SRAM output over its load and 9 nets over the antenna ratio, and
 the insertion of all three clocks over its limit (runs/r15_release.rst).
-Release 1.1 gives each band a clock root of its own, fits the placement
-estimates of clock wires to extraction, repairs slew and load on extracted
+Release 1.1 gave each band a clock root of its own, fitted the placement
+estimates of clock wires to extraction, repaired slew and load on extracted
 wires in the ECO setup pass and by sizing alone in an ECO resize pass after
-it, and ends every ECO pass with antenna rounds (runs r16 and r17). The
-checks that the project writes were each run once on a planted bad input
-(runs/checks_bad_inputs.rst).
+it, and ended every ECO pass with antenna rounds (runs r16 and r17).
