@@ -127,7 +127,7 @@ verdict is **SIGNOFF PASS**: 29 checks pass, with no pin over slew or load
 and no net over the antenna ratio at any corner. Every own check passes
 except the clock report at ss, which fails on clk_smp's insertion delay,
 3.511 ns from the pin against 3.5 ns, the one target of the specification
-that stays missed (signoff/pending). Setup at ss is met with no margin
+that stays missed (signoff/pending). Setup at ss is met with 0.4 ps to spare
 (+0.0004 ns in the sign-off slack check).
 
 Release 1.2 builds the fourth clock tree, a spine per band with the balance
