@@ -54,50 +54,90 @@ proc find_branches {hclk_mux} {
   return $branches
 }
 
-proc branch_means {branches hclk_mux} {
-  set means {}
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+# Each branch as {input latency}, the latency being the mean or the latest
+# arrival of its registers and macro pins.
+proc branch_latencies {branches hclk_mux {kind latest}} {
+  set latencies {}
   foreach branch $branches {
     lassign $branch input flops
-    set mean [mean_arrival $flops]
+    set latency [expr {$kind eq "mean" ? [mean_arrival $flops] : [latest_arrival $flops]}]
     if {[string match *hclk_mux* $input]} {
       # In scan mode the hclk flops see the test input's arrival in place of
       # the hclk input's, through the same mux and tree.
       set hclk_input [get_pins [$hclk_mux getName]/A0]
-      set mean [expr {$mean - [get_property $hclk_input arrival_max_rise] + [get_property [get_pins $input] arrival_max_rise]}]
+      set latency [expr {$latency - [get_property $hclk_input arrival_max_rise] + [get_property [get_pins $input] arrival_max_rise]}]
     }
-    lappend means [list $input $mean]
+    lappend latencies [list $input $latency]
   }
-  return $means
+  return $latencies
 }
 
-# The hclk branch counts in scan mode only, so it does not set the target.
-proc balance_target {means} {
-  set functional [lsearch -all -inline -not -glob $means *hclk_mux*]
-  return [tcl::mathfunc::max {*}[lmap entry $functional {lindex $entry 1}]]
-}
-
-proc report_branches {means} {
-  foreach entry [lrange [lsort -real -decreasing -index 1 $means] 0 9] {
-    puts [format "slow branch %-50s %6.3f ns" {*}$entry]
+# clk_smp at the block pin, after the driving cell of the constraints: the
+# latest arrival at the cells on the port's net, which stand beside the pin
+proc pin_arrival_ns {} {
+  set net [[[ord::get_db_block] findBTerm clk_smp] getNet]
+  set arrival ""
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && ($arrival eq "" || $time > $arrival)} {
+      set arrival $time
+    }
   }
-  set sorted [lsort -real [lmap entry $means {lindex $entry 1}]]
-  puts [format "branch means: %.3f to %.3f ns, median %.3f ns" \
-          [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]]]
+  if {$arrival eq ""} {
+    error "no clock arrival at the cells on clk_smp"
+  }
+  return $arrival
 }
 
-# One cell ahead of every branch whose deficit exceeds a cell's delay by a
-# sixth, since a cell's delay in place runs above its nominal one. With
-# chain set, a chain of cells makes up the whole deficit at once.
-proc balance_round {means target prefix {chain 0}} {
+# The latest functional branch sets the target, held to the limit (ns from
+# the clk_smp pin). The hclk branch counts in scan mode only, so it does not
+# set the target.
+proc balance_target {latencies {limit ""}} {
+  set functional [lsearch -all -inline -not -glob $latencies *hclk_mux*]
+  set target [tcl::mathfunc::max {*}[lmap entry $functional {lindex $entry 1}]]
+  if {$limit ne ""} {
+    set target [expr {min($target, $limit + [pin_arrival_ns])}]
+  }
+  return $target
+}
+
+proc report_branches {latencies} {
+  set pin [pin_arrival_ns]
+  foreach entry [lrange [lsort -real -decreasing -index 1 $latencies] 0 9] {
+    lassign $entry input latency
+    puts [format "slow branch %-50s %6.3f ns from the pin" $input [expr {$latency - $pin}]]
+  }
+  set sorted [lsort -real [lmap entry $latencies {lindex $entry 1}]]
+  puts [format "latest registers of the branches: %.3f to %.3f ns from the pin, median %.3f ns" \
+          [expr {[lindex $sorted 0] - $pin}] [expr {[lindex $sorted end] - $pin}] \
+          [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] - $pin}]]
+}
+
+# One cell ahead of every branch whose deficit exceeds a cell's delay by the
+# given factor, since a cell's delay in place runs above its nominal one.
+# With chain set, a chain of cells makes up the whole deficit at once.
+proc balance_round {latencies target prefix cells {chain 0} {factor 1.15}} {
   set inserted 0
-  foreach entry $means {
-    lassign $entry input mean
-    set deficit [expr {$target - $mean}]
+  foreach entry $latencies {
+    lassign $entry input latency
+    set deficit [expr {$target - $latency}]
     while 1 {
-      foreach {cell delay} $::env(CLOCK_DELAY_CELLS) {
-        if {$deficit >= 1.15 * $delay} break
+      foreach {cell delay} $cells {
+        if {$deficit >= $factor * $delay} break
       }
-      if {$deficit < 1.15 * $delay} break
+      if {$deficit < $factor * $delay} break
       set index 0
       while {[$::block findInst ${prefix}_$index] ne "NULL"} {
         incr index

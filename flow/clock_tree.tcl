@@ -535,7 +535,7 @@ if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
   set previous [dict create]
   for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
     estimate_parasitics -placement
-    set means [branch_means $branches $hclk_mux]
+    set means [branch_latencies $branches $hclk_mux mean]
     if {$round == 0} {
       set target [balance_target $means]
     }
@@ -574,21 +574,30 @@ if {$::env(CLOCK_TREE_SHAPE) eq "spine"} {
 # ------------------------------------------------------------------------------
 
 # The local trees differ in depth, and the tree builder does not balance them
-# against each other. Delay cells ahead of each branch gate bring the mean
-# latency of its flops up to that of the slowest branch, and on a spine take
-# up what the tap padding leaves. The mux's test input is delayed in the same
-# way, which leaves functional mode untouched.
+# against each other. Delay cells ahead of each branch gate bring the latest
+# register of every branch up to that of the slowest branch, held to
+# CLOCK_TREE_LIMIT from the pin, and on a spine take up what the tap padding
+# leaves. The mux's test input is delayed in the same way, which leaves
+# functional mode untouched.
+#
+# The branches are timed on the fitted clock wire figures, not on the
+# spine's. On run r23's tree the latest register of every branch came out
+# within -0.22 to +0.15 ns of the fitted estimate once extracted at ss, and
+# within -0.22 to +0.19 ns of the spine's. The limit leaves room for that
+# spread below the limit of the balance on extracted wires, which can only
+# add delay.
+source flow/tree_rc.tcl
 set added 0
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
-  set means [branch_means $branches $hclk_mux]
+  set latencies [branch_latencies $branches $hclk_mux]
   if {$round == 0} {
-    set target [balance_target $means]
-    report_branches $means
+    set target [balance_target $latencies $::env(CLOCK_TREE_LIMIT)]
+    report_branches $latencies
   }
-  set inserted [balance_round $means $target clock_delay]
-  set spread [expr {$target - [tcl::mathfunc::min {*}[lmap entry $means {lindex $entry 1}]]}]
-  puts "balance round $round: target [format %.3f $target] ns, widest deficit [format %.3f $spread] ns, $inserted delay cells"
+  set inserted [balance_round $latencies $target clock_delay $::env(CLOCK_DELAY_CELLS)]
+  set spread [expr {$target - [tcl::mathfunc::min {*}[lmap entry $latencies {lindex $entry 1}]]}]
+  puts "balance round $round: target [format %.3f [expr {$target - [pin_arrival_ns]}]] ns from the pin, widest deficit [format %.3f $spread] ns, $inserted delay cells"
   if {!$inserted} break
 }
 

@@ -36,20 +36,21 @@ set_propagated_clock [all_clocks]
 #  Work
 # ------------------------------------------------------------------------------
 
-# The clock pass counts the widest deficit of a branch against the slowest
-# functional branch as its negative slack.
+# The clock pass counts the widest deficit of a branch's latest register
+# against the target as its negative slack. The target is the latest
+# functional register, held to CLOCK_BALANCE_LIMIT from the pin.
 if {$eco_repair eq "clock"} {
   source flow/clock_branches.tcl
   set hclk_mux [$block findInst u_clocks.u_hclk_mux.u_cell]
   set branches [find_branches $hclk_mux]
-  set smallest_delay [tcl::mathfunc::min {*}[lmap {cell delay} $::env(CLOCK_DELAY_CELLS) {set delay}]]
+  set smallest_delay [tcl::mathfunc::min {*}[lmap {cell delay} $::env(CLOCK_BALANCE_CELLS) {set delay}]]
 }
 
 proc violations {} {
   if {$::eco_repair eq "clock"} {
-    set means [branch_means $::branches $::hclk_mux]
-    set target [balance_target $means]
-    set deficit [tcl::mathfunc::max {*}[lmap entry $means {expr {$target - [lindex $entry 1]}}]]
+    set latencies [branch_latencies $::branches $::hclk_mux]
+    set target [balance_target $latencies $::env(CLOCK_BALANCE_LIMIT)]
+    set deficit [tcl::mathfunc::max {*}[lmap entry $latencies {expr {$target - [lindex $entry 1]}}]]
     return [list [expr {-$deficit * 1e-9}] 0]
   }
   set side [expr {$::eco_repair eq "setup" ? "max" : "min"}]
@@ -64,9 +65,11 @@ puts $report "stage $stage, $eco_mode.sdc at $eco_corner, extracted wires\n"
 puts $report [format "%-8s %-10s %10s %12s" when repair slack_ns electrical]
 puts $report [format "%-8s %-10s %10s %12d" before $eco_repair [sta::format_time $slack 3] $electrical]
 if {$eco_repair eq "clock"} {
-  set settled [expr {-$slack * 1e9 < 1.15 * $smallest_delay}]
+  set settled [expr {-$slack * 1e9 < $smallest_delay}]
+} elseif {$eco_repair eq "setup"} {
+  set settled [expr {$slack >= $::env(ECO_SETUP_MARGIN) * 1e-9 && $electrical == 0}]
 } else {
-  set settled [expr {$slack >= 0 && ($eco_repair ne "setup" || $electrical == 0)}]
+  set settled [expr {$slack >= 0}]
 }
 if {$settled} {
   puts $report "\nnothing to repair"
@@ -213,19 +216,20 @@ if {$eco_repair eq "setup"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 } elseif {$eco_repair eq "clock"} {
   # Each branch gets the whole of its deficit at once, as a chain of clock
   # buffers ahead of its gate, since the new cells' wires are not known
-  # before routing. Each buffer counts a sixth over its nominal delay, as it
-  # runs in place, because a chain that overshot on run r10 raised the
-  # slowest branch by 0.056 ns.
-  set nominal $::env(CLOCK_DELAY_CELLS)
-  set ::env(CLOCK_DELAY_CELLS) [concat {*}[lmap {cell delay} $nominal {list $cell [expr {1.15 * $delay}]}]]
-  set means [branch_means $branches $hclk_mux]
-  report_branches $means
-  puts "eco: [balance_round $means [balance_target $means] clock_balance 1] clock buffers"
-  set ::env(CLOCK_DELAY_CELLS) $nominal
+  # before routing. Each buffer counts its delay in place on extracted wires
+  # at ss, near the top of its spread, so that a chain falls short rather
+  # than past the target. On run r23 the nominal figures with a sixth added
+  # (0.17 ns for clkbuf_2, which ran at 0.18 to 0.25 ns) took a padded
+  # branch 0.011 ns past the target.
+  set latencies [branch_latencies $branches $hclk_mux]
+  report_branches $latencies
+  set target [balance_target $latencies $::env(CLOCK_BALANCE_LIMIT)]
+  puts [format "eco: balance target %.3f ns from the pin" [expr {$target - [pin_arrival_ns]}]]
+  puts "eco: [balance_round $latencies $target clock_balance $::env(CLOCK_BALANCE_CELLS) 1 1.0] clock buffers"
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }

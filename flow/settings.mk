@@ -158,11 +158,20 @@ export CLOCK_GROUP_LIMIT    = 36
 # against about 2.1.
 export CLOCK_DELAY_CELLS    = sky130_fd_sc_hd__clkbuf_1 0.2 sky130_fd_sc_hd__clkbuf_2 0.15
 export CLOCK_BALANCE_ROUNDS = 10
+# latest register (ns at ss from the clk_smp pin) that the balance on
+# placement estimates pads a branch to
+export CLOCK_TREE_LIMIT     = 3.20
 
 # ------------------------------------------------------------------------------
 #  ECO
 # ------------------------------------------------------------------------------
 
 export ECO_HOLD_MARGIN      = 0.05
+export ECO_SETUP_MARGIN     = 0.01
+# Balance on extracted wires: the latest register (ns at ss from the clk_smp
+# pin) that a branch is padded to, and the buffer with its delay in place at
+# ss near the top of its spread (run r23: 0.18 to 0.25 ns, mean 0.20 ns).
+export CLOCK_BALANCE_LIMIT  = 3.40
+export CLOCK_BALANCE_CELLS  = sky130_fd_sc_hd__clkbuf_2 0.23
 # decap (um) taken out around each new or resized cell
 export ECO_DECAP_CLEARANCE  = 15
