@@ -148,8 +148,9 @@ proc antenna_rounds {prefix tag rounds} {
         }
       }
     }
-    # nets whose pins lost their access point in an earlier try of the stage
-    set touched [dict merge $touched [access_nets]]
+    # nets whose pins lost their access point in an earlier try of the stage,
+    # and nets that would lose it at a router worker's edge
+    set touched [dict merge $touched [access_nets] [edge_pin_nets]]
     dict for {name net} $touched {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

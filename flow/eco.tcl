@@ -350,8 +350,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
-# nets whose pins lost their access point in an earlier try of the stage
-dict for {name net} [access_nets] {
+# nets whose pins lost their access point in an earlier try of the stage,
+# and nets that would lose it at a router worker's edge
+dict for {name net} [dict merge [access_nets] [edge_pin_nets]] {
   if {[lsearch -exact $touched $net] < 0} {
     lappend touched $net
   }

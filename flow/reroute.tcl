@@ -46,6 +46,83 @@ proc access_nets {} {
   return $nets
 }
 
+# A kept wire that ends square on the edge of a router worker of the first
+# iteration, inside a pin of its own net, brings that pin into the worker on
+# the far side of the edge. Where none of the pin's access points lies in
+# that worker, detailed_route stops with DRT-1231 (the RESET_B pins of
+# sdfrbp flops in runs r23 and r24), so such nets are routed whole. The
+# first iteration cuts the block into squares of 7 gcells from the grid
+# origin.
+proc edge_pin_nets {} {
+  set grid [$::block getGCellGrid]
+  lassign [$grid getGridPatternX 0] x_origin - x_step
+  lassign [$grid getGridPatternY 0] y_origin - y_step
+  set x_edge [expr {7 * $x_step}]
+  set y_edge [expr {7 * $y_step}]
+  set nets [dict create]
+  set decoder [odb::dbWireDecoder]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set ends {}
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+      } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y extension
+        set on_x [expr {($x - $x_origin) % $x_edge == 0}]
+        set on_y [expr {($y - $y_origin) % $y_edge == 0}]
+        if {$extension == 0 && ($on_x || $on_y)} {
+          lappend ends [list $x $y $layer $on_x]
+        }
+      }
+    }
+    foreach end $ends {
+      lassign $end x y layer on_x
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] || ![pin_covers $iterm $layer $x $y]} continue
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set sides {}
+        foreach access [$iterm getPrefAccessPoints] {
+          lassign [$access getPoint] access_x access_y
+          set offset [expr {$on_x ? $inst_x + $access_x - $x : $inst_y + $access_y - $y}]
+          lappend sides [expr {$offset < 0 ? -1 : $offset > 0 ? 1 : 0}]
+        }
+        if {!(0 in $sides) && !(-1 in $sides && 1 in $sides)} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# whether a pin shape of the instance on the layer holds the point
+proc pin_covers {iterm layer_name x y} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] inst_x inst_y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      if {$inst_x + $x0 <= $x && $x <= $inst_x + $x1 && $inst_y + $y0 <= $y && $y <= $inst_y + $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc route_touched {tag} {
   set ::route_report $::build/reports/${::stage}_drc_$tag.rpt
   set command [list detailed_route -output_drc $::route_report \
@@ -195,6 +272,7 @@ proc close_open_nets {round} {
       error "[dict size $opened] nets still open after rerouting, such as [lrange [dict keys $opened] 0 4]"
     }
     global_route -start_incremental
+    set opened [dict merge $opened [edge_pin_nets]]
     dict for {name net} $opened {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
