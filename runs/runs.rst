@@ -90,4 +90,16 @@ r24   1a41302   r22's build on from   -       -        -        -         0     
                 clock balance
                 (stopped in ECO
                 setup)
+r25   b515e2b   branch tables of      -       -        -        0         0      -               r25_clock_branches
+      and       r23; balance to the
+      6677472   latest register from
+                r23's detailed
+                placement (stopped
+                after the clock
+                balance)
+r26   6677472   clean clone with the  -       -        -        -         -      -               r25_clock_branches
+                scan enables off in
+                global placement
+                (stopped in global
+                route, GRT-0229)
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

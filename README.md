@@ -141,6 +141,17 @@ catches mutant 100, and SBY proofs show mutants 4, 102 and 110 unreachable
 under the schedule (run r21). The own checks plant 38 bad inputs
 (runs/checks_bad_inputs.rst).
 
+Main has changed the flow since release 1.2, and these changes are not
+released yet (runs/r25_clock_branches.rst). Both clock balances aim the
+latest register of each branch at the target, held to 3.20 ns at ss from
+the pin on the clock tree stage's fitted estimates and to 3.40 ns on
+extracted wires, and the balance on extracted wires counts its clkbuf_2 at
+its delay in place (0.23 ns). The ECO setup and resize passes repair to a
+margin of 10 ps. Every incremental route first routes whole each net whose
+square wire end lies on a router worker's edge inside a pin of its own net,
+which removes the cause of the DRT-1231 restarts. Run r25 took these
+changes from release 1.2's detailed placement at 8 threads.
+
 The RTL is frozen at commit 6c3dc4e, with one later change that the run r12
 setup report called for (specification, section 1).
 
@@ -172,7 +183,10 @@ more than one session allows: 6 h 8 min at 8 threads from the clone to the GDS (
 another run beside it for the first 4.6 hours), then 2 h 6 min
 for the sign-off command (91 min, 5,437 s of it in DRC) and the own checks
 (35 min) at SIGNOFF_CORES=14, with a 4-thread run beside it for most of
-that time.
+that time. A release run is pinned to `make signoff NUM_CORES=14
+SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` with nothing beside it, since the
+router's results depend on the thread count. A release whose figures come
+from another thread count than its trials' says so in its record.
 
 Releases 1.1 and 1.0 stay buildable from their commits: a clean clone
 checked out at c705e21 or 64d3238 rebuilds and signs it off with the
