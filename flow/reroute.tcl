@@ -46,19 +46,20 @@ proc access_nets {} {
   return $nets
 }
 
-# A kept wire that ends square on the edge of a router worker of the first
-# iteration, inside a pin of its own net, brings that pin into the worker on
-# the far side of the edge. Where none of the pin's access points lies in
-# that worker, detailed_route stops with DRT-1231 (the RESET_B pins of
-# sdfrbp flops in runs r23 and r24), so such nets are routed whole. The
-# first iteration cuts the block into squares of 7 gcells from the grid
-# origin.
+# A kept wire that ends square on the edge of a router worker, inside a pin
+# of its own net, brings that pin into the worker on the far side of the
+# edge. Where none of the pin's access points lies in that worker,
+# detailed_route stops with DRT-1231 (the RESET_B pins of sdfrbp flops in
+# runs r23 to r25), so such nets are routed whole. The first iteration cuts
+# the block into squares of 7 gcells from the grid origin, and later ones
+# shift the squares by one to six gcells (run r25 stopped in the third), so
+# every gcell edge counts.
 proc edge_pin_nets {} {
   set grid [$::block getGCellGrid]
   lassign [$grid getGridPatternX 0] x_origin - x_step
   lassign [$grid getGridPatternY 0] y_origin - y_step
-  set x_edge [expr {7 * $x_step}]
-  set y_edge [expr {7 * $y_step}]
+  set x_edge $x_step
+  set y_edge $y_step
   set nets [dict create]
   set decoder [odb::dbWireDecoder]
   foreach net [$::block getNets] {
