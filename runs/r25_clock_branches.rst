@@ -170,6 +170,16 @@ the routed database, antenna round 0 with those two nets routed whole
 passed the point where the stage had stopped, and its first two iterations
 left 2,337 and 318 markers, the counts of release 1.2's third try.
 
+Run r25's ECO setup pass, which ran this scan, still stopped once::
+
+   [ERROR DRT-1231] Pin u_estimator.taps_q\[8\]$_DFF_PN0_/RESET_B does not have access point
+
+It stopped in the router's third iteration, whose squares are shifted
+against the first's by some gcells, so the scan now counts wire ends on
+every gcell edge (commit dea927f). On the pass's input it then names three
+nets, that one among them, and on release 1.2's routed database the same
+two as before.
+
 No placement or grid change removes the cause. The taps stand every
 13.8 um, two gcells, so the flops packed against them sit at a few offsets
 in their gcell: 538 of the 3,488 sdfrbp flops have the pin's east end on a
@@ -292,6 +302,11 @@ antenna, try 1       1,058     stopped with DRT-1231 on
                                (net33572), without the routing of section 5
 antenna, try 2       4,618     46 and 5 nets over the ratio in two rounds, 0 left
 clock balance        4,116     406 buffers, 4,312 nets routed again, no open net
+ECO setup, try 1     1,310     83 drivers sized up, 8 buffers, and
+                               repair_timing found no endpoint to repair at
+                               the 10 ps margin (RSZ-0098); stopped with
+                               DRT-1231 in the router's third iteration
+                               (section 5)
 ===================  ========  ==================================================
 
 The scan of section 5, run on this run's routed database, finds exactly
@@ -373,10 +388,9 @@ takes the pass.
 - The placement change of section 6 and the global route change that it
   needs were each run once, on one placement, and not through the routed
   stages.
-- The scan of section 5 was seen to find the failing net on two routed
-  databases and nothing on six others. It judges by preferred access
-  points and by the first iteration's squares only; the restart stays for
-  any other case.
+- The scan of section 5 over every gcell edge was run on four databases
+  outside a stage, not yet inside one. It judges by preferred access
+  points; the restart stays for any other case.
 - Branch tables were read in functional mode at ss only.
 - The runs of sections 5 and 6 and run r26 ran beside run r25, so the
   stage times of section 8 are not those of a run with nothing beside it.
