@@ -239,8 +239,8 @@ module fde_registers (
   );
 
   // status_done records a completed transfer since rst_n. The first transfer
-  // after a reset of this side is marked, so that the hclk side does not take
-  // the counters that restarted from zero as an increase.
+  // after a reset of this side is marked, so that the hclk side measures its
+  // counts from zero, where the counters restarted.
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
       status_ack  <= 1'b0;
@@ -305,13 +305,14 @@ module fde_registers (
   logic [15:0] framing_step;
   logic [1:0]  irq_event;
 
-  // A step of 1 to 32,767 is an increase. The first transfer after either
-  // reset only loads the reference.
-  assign sent_step    = status_hold_sent - status_sent;
-  assign framing_step = status_hold_framing - status_framing;
+  // A step of 1 to 32,767 is an increase. The first transfer after a reset
+  // of the sample side is measured from zero, since its counters restarted
+  // there. The first transfer after hresetn only loads the reference.
+  assign sent_step    = status_hold_sent - (status_hold_first ? 16'd0 : status_sent);
+  assign framing_step = status_hold_framing - (status_hold_first ? 16'd0 : status_framing);
 
-  assign irq_event[0] = status_load && status_reference && !status_hold_first && (sent_step != 16'd0) && !sent_step[15];
-  assign irq_event[1] = status_load && status_reference && !status_hold_first && (framing_step != 16'd0) && !framing_step[15];
+  assign irq_event[0] = status_load && status_reference && (sent_step != 16'd0) && !sent_step[15];
+  assign irq_event[1] = status_load && status_reference && (framing_step != 16'd0) && !framing_step[15];
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin

@@ -1105,6 +1105,57 @@ module stint_fde_tb;
     note($sformatf("%s: BLOCKS 0x%08h, ESTIMATES %0d, NOISE 0x%08h", what, blocks_value, estimates[15:0], noise));
   endtask
 
+  // A framing discard accepted right after rst_smp_n is an event like any
+  // other: the first status transfer after the reset counts from zero. Edges
+  // are counted as in specification 13.3, from the one on which the reset
+  // synchronizer's output rises (edge 0, the second clk_smp edge after the
+  // release), so s_axis_tready first rises after edge 1. The stray sample is
+  // offered throughout the reset, and so taken in the first cycle that
+  // s_axis_tready allows (edge 2), and then offered from after edges 2, 3
+  // and 4; phase 3 stalls the input at edge 4, so those are taken on edges 3,
+  // 5 and 5. A sample-side reset with no input sets nothing.
+  task automatic discard_after_sample_reset();
+    int expected_edge [4] = '{2, 3, 5, 5};
+    int edge_count;
+    int accept_edge;
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before the sample-side resets");
+    input_stop = 0;
+    pulse_sample_reset(test_fraction());
+    #(1000.0);
+    reg_expect(REG_FRAMING, 32'h0, "FRAMING after rst_smp_n with no input");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after rst_smp_n with no input");
+    expect_irq(1'b0, "rst_smp_n with no input");
+    for (int delay = 0; delay < 4; delay++) begin
+      stream_count = 0;
+      stream_junk(1, 1'b0);
+      input_stop  = (delay == 0) ? 1 : 0;
+      accept_edge = -100;
+      pulse_sample_reset(test_fraction());
+      // edge k after the release is edge k - 2 of specification 13.3; the
+      // driver has counted an acceptance at an edge before its drive delay
+      for (edge_count = 1; edge_count <= 12 && accept_edge < -2; edge_count++) begin
+        @(posedge clk_smp);
+        #(DRIVE_DELAY / 2.0);
+        if (input_next > 0) accept_edge = edge_count - 2;
+        else if (delay > 0 && edge_count - 2 == delay + 1) input_stop = 1;
+      end
+      if (accept_edge != expected_edge[delay]) begin
+        fail($sformatf("stray sample accepted on edge %0d after rst_smp_n, expected %0d", accept_edge,
+                       expected_edge[delay]));
+      end
+      #(1000.0);
+      reg_expect(REG_FRAMING, 32'h1, $sformatf("FRAMING after a discard on edge %0d after rst_smp_n", accept_edge));
+      reg_expect(REG_IRQ_STATUS, 32'h2, $sformatf("IRQ_STATUS after a discard on edge %0d after rst_smp_n", accept_edge));
+      expect_irq(1'b1, $sformatf("discard on edge %0d after rst_smp_n", accept_edge));
+      reg_write(REG_IRQ_STATUS, 32'h3);
+      expect_irq(1'b0, "framing bit cleared after a discard behind rst_smp_n");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    note("discard on edge 2, 3 or 5 after rst_smp_n sets the framing bit and irq; rst_smp_n alone sets nothing");
+  endtask
+
   // rst_smp_n that cuts a status transfer, swept over its delay after a
   // framing discard. A transfer taken before the reset still carries the
   // counts from before it, so an increase that reaches FRAMING while the
@@ -1494,6 +1545,7 @@ module stint_fde_tb;
     reg_write(REG_MOD, MOD_RESET);
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
+    discard_after_sample_reset();
     status_cut_by_reset();
     test_mode_bus();
     snapshot_through_host_reset();
