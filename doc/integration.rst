@@ -222,7 +222,7 @@ Insertion delay        clk_smp 3.511 ns at ss from     the latencies of section 
 -----------
 
 The core is a 5:1 strip sized at 45% starting utilization from the flat
-synthesis, 5,005 by 1,001 um (Stint-FDE specification, section 15.3). A
+synthesis, of the size that Stint-FDE specification section 16.1 gives. A
 margin of about 10 um, snapped to rows and sites, surrounds it. The exact
 outline is the SIZE of the abstract view. The final area and utilization of a
 build are recorded in runs/runs.rst.
@@ -517,8 +517,10 @@ AHB-Lite       ahb_sel, ahb_addr, ahb_trans, ahb_write,         in   hclk     0.
                ahb_ready, ahb_wdata, hresetn
 AHB-Lite       ahb_rdata, ahb_readyout, ahb_resp, irq           out  hclk     0.0    11.0
 Sample reset   rst_smp_n                                        in   clk_smp  0.0    0.0
-Scan           scan_in                                          in   clk_smp  0.0    2.5
-Scan           scan_out                                         out  clk_smp  0.0    2.5
+Scan           scan_in[6:0]                                     in   clk_smp  0.0    2.5
+Scan           scan_out[6:0]                                    out  clk_smp  0.0    2.5
+Scan           scan_in[7]                                       in   hclk     0.0    2.5
+Scan           scan_out[7]                                      out  hclk     0.0    2.5
 =============  ===============================================  ===  =======  =====  =====
 
 A maximum input delay is the time after the clock edge that the top's launch

@@ -57,8 +57,8 @@ so a read in the next transfer returns the new value.
 
 While hresetn is low, ahb_readyout is high, ahb_resp is OKAY and no transfer
 is taken. While rst_smp_n is low the register block works as usual; the
-status registers keep their last values, and the first status transfer after
-the sample side leaves reset brings its reset values.
+status registers keep their last values until the first status transfer after
+the sample side leaves reset (section 3).
 
 3 Registers
 ===========
@@ -81,14 +81,40 @@ Offset  Name        Access  Reset        Fields
 0x024   IRQ_ENABLE  RW      0x00000000   1:0 enables for IRQ_STATUS
 ======  ==========  ======  ===========  =============================================
 
+Unused bits read 0, and writes to them are ignored. BLOCKS counts a block as
+sent when its m_axis_tlast transfer is taken, and counts as started every
+block that the sequencer starts, including those equalized without valid
+weights, which are never sent. BLOCKS, ESTIMATES and FRAMING wrap at 16 bits.
+
+The counters and N_f reach their registers by the status transfer, a
+four-phase handshake that the register block requests continuously
+(specification section 12). Each transfer samples them on a clk_smp edge and
+loads the registers on the third hclk edge after it, and transfers follow
+each other after three edges of each clock each way (specification 13.2), 130
+to 195 ns apart at the clocks of specification 13.1. A change of a counter or
+of N_f, and so an interrupt event, reaches its register 52.5 to 255 ns after
+the clk_smp edge that makes it.
+
 irq is high while any enabled bit of IRQ_STATUS is set. A status bit is set
 when a status transfer shows its counter increased by 1 to 32,767 since the
-previous transfer. The first transfer after hresetn and the first after a
-reset of the sample side only load the reference, so a reset of either side
-sets nothing, whatever the counts were. The sample side marks the first
-transfer after its reset with a flag that it sends with the counters. When a
-write clears a bit in the same cycle as an event sets it, the bit is set.
+previous transfer. The sample side's counters restart from zero at its reset,
+and it marks the first transfer after that reset with a flag that it sends
+with the counters; that transfer is measured from zero, so a reset of the
+sample side alone sets nothing and every event counted after its release sets
+its bit. The first transfer after hresetn only loads the reference: it
+samples the counters on the third clk_smp edge after its request, which rises
+on the third hclk edge after the release, 85 to 97.5 ns after a release at an
+hclk edge at the clocks of specification 13.1, and events counted before that
+edge set no bit. When a write clears a bit in the same cycle as an event sets
+it, the bit is set.
 
 MOD, NP_COEF and EST_MU are taken by each block through the configuration
-snapshot (specification section 12), so a write applies from the first block
-whose first sample is accepted after the write plus the snapshot latency.
+snapshot (specification section 12). Its request rises on the clk_smp edge
+after the block's first sample is accepted, and the holding registers sample
+the registers on the third hclk edge after the request, so a write applies to
+the block when its data phase ends by the second hclk edge after the request:
+at the clocks of specification 13.1, always when it ends within 32.5 ns of
+the clk_smp edge that accepts the first sample, and never when it ends more
+than 52.5 ns after it. While the previous snapshot's handshake is still
+running, the request waits until the third clk_smp edge after that
+handshake's acknowledge falls, which adds up to 195 ns.

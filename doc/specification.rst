@@ -30,11 +30,14 @@ asynchronous to the other three, serves the AHB-Lite registers.
 The RTL is frozen at commit 6c3dc4e, which registers the estimator's tap
 select a cycle ahead (the run r10 slack report) and deselects the SRAMs during
 scan shift (the run r10 shift simulation). A later RTL change must cite the
-report, review finding or failing test that calls for it. One has followed:
-the sequencer holds the block count's increment ready in a register of its
+report, review finding or failing test that calls for it. Two have followed.
+The sequencer holds the block count's increment ready in a register of its
 own, so that the start decision only enables the count (the run r12 setup
 report: the count compare into the 16-bit increment missed by 0.330 ns at ss
-on five endpoints).
+on five endpoints). The first status transfer after a reset of the sample
+side is measured from zero (interface section 3), since the bench's
+registers test failed without it: a framing discard accepted on edge 2 after
+rst_smp_n (section 13.3) left IRQ_STATUS at 0 and irq low.
 
 2 Figures
 =========
@@ -549,7 +552,8 @@ counter (section 12).
 
 s_axis_tready is low in phase 3 of the divider, while the next index is not
 released, and while rst_smp_n or its synchronized release holds the sample
-side in reset.
+side in reset. It first rises after edge 1 of section 13.3, so the first
+sample after rst_smp_n is accepted on edge 2 at the earliest.
 
 11.2 Output
 -----------
@@ -623,17 +627,19 @@ Reset       Minimum length   Effect of this reset alone
 rst_smp_n   8 clk_smp        datapath, streams and flags cleared; the register
                              block keeps its values and accepts transfers;
                              status reads its last values until the first
-                             status transfer after release brings the reset
-                             values, which sets no interrupt event
+                             status transfer after release (interface
+                             section 3)
 hresetn     4 hclk           registers return to reset values; a block that
                              waits for a snapshot waits until it ends; the
                              datapath goes on
 ==========  ===============  =================================================
 
 A block that requests its snapshot while hresetn is low waits until the
-release and takes the register values of the third hclk edge after it. These
-are the reset values, unless the first transfer after the release writes MOD,
-NP_COEF or EST_MU, in which case the block takes the new value.
+release and takes the register values that the third hclk edge after it
+samples. These are the reset values, except that a write to MOD, NP_COEF or
+EST_MU whose address phase is on the first hclk edge after the release
+applies to that block. A write behind an IDLE transfer or a read lands on the
+fourth edge and is not taken.
 
 Each reset must outlast the other side's answer to the handshake signals
 that it drops, which takes three edges of the other side's clock (two
@@ -762,7 +768,7 @@ and at E = 8 the design comes nearest the planned 36,000 cells, so
 EXCESS_SPAN is 8. The planned size is corrected to the measured one: about
 90,000 cells in the flat synthesis, of which 13,700 are buffers, inverters and
 ties, and 0.63 mm2 of cells beside the 1.63 mm2 of macros. The core is sized
-from that synthesis at 45% (5,005 by 1,001 um).
+from that synthesis at 45% (section 16.1).
 
 The cells of the first synthesis at E = 8 are listed by unit in the table
 below.

@@ -31,7 +31,7 @@ estimates.
 | Clock-pin slew at tt | 150 ps | no pin over (worst 103 ps) | r23, sign-off clocks check |
 | Slew and load limits | none over | none over at any corner | r23 |
 | Static IR drop | 3% per rail | 0.05% at 144.9 mW (estimate: SRAMs at 6 mW each) | r23 |
-| Outline | 5:1 at 45% starting utilization | die 5,065.98 x 1,030.88 um, 5.000:1, 44.94% | r23, floorplan check |
+| Outline | 5:1 at 45% starting utilization | core 5,045.74 x 1,009.12 um, 5.000:1 (the floorplan check measures the core), 44.94%; die 5,065.98 x 1,030.88 um, 4.914:1 | r23, floorplan check |
 | Signal layers | met1 to met4 | met1 to met4 | r23, floorplan check |
 | Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r23 |
 | Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r23, `make gate-phase` |
