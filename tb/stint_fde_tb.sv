@@ -1156,10 +1156,44 @@ module stint_fde_tb;
     note("discard on edge 2, 3 or 5 after rst_smp_n sets the framing bit and irq; rst_smp_n alone sets nothing");
   endtask
 
+  // rst_smp_n alone, with FRAMING settled above zero, at 48 delays 3.3 ns
+  // apart, so that it falls at every phase of the free-running status
+  // transfer, among them between a transfer's capture and its load. The
+  // transfer loaded under the reset carries the settled count and the first
+  // after the release counts from zero, so neither sets a bit.
+  task automatic sample_reset_phases();
+    logic [31:0] count_before;
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    for (int attempt = 0; attempt < 48; attempt++) begin
+      stream_count = input_next;
+      stream_junk(1, 1'b0);
+      input_stop = stream_count;
+      wait_accepted(stream_count, "a stray sample before rst_smp_n");
+      wait_smp(100);
+      reg_read(REG_FRAMING, count_before);
+      if (count_before == 32'd0) fail("FRAMING reads 0 after a settled stray sample");
+      reg_write(REG_IRQ_STATUS, 32'h3);
+      reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before rst_smp_n with a settled count");
+      #(3.3 * real'(attempt));
+      input_stop = 0;
+      pulse_sample_reset(0.0);
+      wait_smp(150);
+      reg_expect(REG_FRAMING, 32'h0, "FRAMING after rst_smp_n with a settled count");
+      reg_expect(REG_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS after rst_smp_n with a settled count (delay %0.1f ns)",
+                                                  3.3 * real'(attempt)));
+      expect_irq(1'b0, "rst_smp_n with a settled count");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    note("rst_smp_n alone at 48 phases of the status transfer, FRAMING settled at 1 or more: no bit set");
+  endtask
+
   // rst_smp_n that cuts a status transfer, swept over its delay after a
   // framing discard. A transfer taken before the reset still carries the
   // counts from before it, so an increase that reaches FRAMING while the
-  // reset is low must also set the framing bit.
+  // reset is low must also set the framing bit. Each attempt starts from a
+  // settled FRAMING of 1 or more, so that a transfer taken before the reset
+  // and loaded under it with no new discard sets nothing only if it is
+  // measured against the previous transfer.
   task automatic status_cut_by_reset();
     logic [31:0] count_before;
     logic [31:0] count_during;
@@ -1168,8 +1202,13 @@ module stint_fde_tb;
     int          increases;
     increases = 0;
     for (int attempt = 0; attempt < 64; attempt++) begin
+      stream_count = input_next;
+      stream_junk(1, 1'b0);
+      input_stop = stream_count;
+      wait_accepted(stream_count, "a settled stray sample before rst_smp_n");
       wait_smp(100);
       reg_read(REG_FRAMING, count_before);
+      if (count_before == 32'd0) fail("FRAMING reads 0 after a settled stray sample");
       reg_write(REG_IRQ_STATUS, 32'h3);
       reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before a cut status transfer");
 
@@ -1206,7 +1245,7 @@ module stint_fde_tb;
       reg_expect(REG_FRAMING, 32'h0, "FRAMING after a cut status transfer");
     end
     reg_write(REG_IRQ_STATUS, 32'h3);
-    note($sformatf("rst_smp_n 0 to 315 ns after a discard: the increase reached FRAMING under the reset %0d of 64 times, each with its bit",
+    note($sformatf("rst_smp_n 0 to 315 ns after a discard, FRAMING 1 or more before it: the increase reached FRAMING under the reset %0d of 64 times, each with its bit",
                    increases));
   endtask
 
@@ -1546,6 +1585,7 @@ module stint_fde_tb;
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
     discard_after_sample_reset();
+    sample_reset_phases();
     status_cut_by_reset();
     test_mode_bus();
     snapshot_through_host_reset();
