@@ -455,11 +455,12 @@ module registers_tb;
   // Status transfer check
   // ---------------------------------------------------------------------------
   // Every status load must carry one whole set of inputs that was present
-  // between the request and the load. A load sets an event bit exactly when
-  // its counter rose by 1 to 32,767 since the previous load, both loads being
-  // of one sample reset period and after hresetn. A set that was present in
-  // two reset periods (zeros just after each reset) leaves the period open,
-  // and the events of that load and the next are not checked.
+  // between the request and the load. A load after the first since hresetn
+  // sets an event bit exactly when its counter rose by 1 to 32,767 since the
+  // previous load, or, for the first load of a new sample reset period, since
+  // zero, where the counters restarted. A set that was present in two reset
+  // periods (zeros just after each reset) leaves the period open, and the
+  // events of that load and the next are not checked.
   realtime     status_request_time = 0.0;
   logic        status_request_seen = 1'b0;
   int          status_loads        = 0;
@@ -548,8 +549,8 @@ module registers_tb;
 
     // events
     same_period = reference_valid && epoch == reference_epoch;
-    expected[0] = same_period && increase(dut.status_hold_sent, reference_sent);
-    expected[1] = same_period && increase(dut.status_hold_framing, reference_framing);
+    expected[0] = reference_valid && increase(dut.status_hold_sent, same_period ? reference_sent : 16'd0);
+    expected[1] = reference_valid && increase(dut.status_hold_framing, same_period ? reference_framing : 16'd0);
     if (!known || (reference_valid && !reference_known)) begin
       unchecked_loads++;
     end else if (dut.irq_event !== expected) begin
@@ -1000,7 +1001,7 @@ module registers_tb;
     write_register(ADDRESS_IRQ_STATUS, 32'd3);
 
     // a sample reset from counts above 32,768 sets nothing, since the first
-    // transfer after it only loads the reference
+    // transfer after it is measured from zero, where the counters restarted
     set_status(16'd40000, 16'd40000);
     write_register(ADDRESS_IRQ_STATUS, 32'd3);
     pulse_rst_n(smp_reset_cycles);
@@ -1009,6 +1010,18 @@ module registers_tb;
     expect_register(ADDRESS_BLOCKS, 32'd0);
     set_status(16'd1, 16'd1);
     expect_irq_status(2'd3, "increase after the sample reset");
+    write_register(ADDRESS_IRQ_STATUS, 32'd3);
+
+    // counts that rise in the first cycle after the release of a sample reset
+    // from settled counts are events of the first transfer after it
+    set_status(16'd5, 16'd6);
+    write_register(ADDRESS_IRQ_STATUS, 32'd3);
+    pulse_rst_n(smp_reset_cycles);
+    sent_value    = 16'd1;
+    framing_value = 16'd1;
+    wait_status_loads(2);
+    expect_irq_status(2'd3, "counts of 1 in the first cycle after the sample reset");
+    expect_register(ADDRESS_FRAMING, 32'd1);
     write_register(ADDRESS_IRQ_STATUS, 32'd3);
   endtask
 
