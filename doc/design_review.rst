@@ -267,7 +267,9 @@ reference.
      - Trial trees at the clock tree stage, trunk and local parts per tap
        (run r20); clock reports of the full run after detailed routing,
        3.473 ns at ss before the balance pass (run r22); 3.511
-       ns at ss after it, 0.011 ns over the limit (run r23, release 1.2).
+       ns at ss after it, 0.011 ns over the limit (run r23, release 1.2);
+       3.537 ns at ss, 0.037 ns over, with a branch already at 3.538 ns
+       before the balance (run r27, release 1.3).
    * - C8
      - The clock report counted insertion from the clock's ideal source,
        through the driving cell that the constraints put on the port. That

@@ -131,7 +131,7 @@ of the pair with the largest skew. The script fails where a skew is over
 0.6 ns, where a direction other than clk_blk to clk_eq has no path, or where
 it cannot run. clk_blk and clk_eq meet only in the weight SRAM.
 
-The figures of run r23 (release 1.2) are listed in the table below. Each
+The figures of run r27 (release 1.3) are listed in the table below. Each
 skew is the one of larger size of both modes, and the counts are those of the
 functional mode. In
 scan mode the reset synchronizer is bypassed, which leaves 200 and 169
@@ -140,11 +140,11 @@ endpoints from clk_smp to clk_eq and clk_blk.
 ==================  =========  =====  ============  ============  ============
 Crossing            Endpoints  Pairs  ss skew, ns   tt skew, ns   ff skew, ns
 ==================  =========  =====  ============  ============  ============
-clk_smp to clk_eq   449        542    0.163         -0.095        -0.076
-clk_smp to clk_blk  2,623      3,071  -0.206        0.169         0.126
-clk_eq to clk_smp   83         115    0.137         -0.088        -0.062
-clk_eq to clk_blk   50         310    0.155         0.086         0.062
-clk_blk to clk_smp  152        7,465  0.207         0.178         0.123
+clk_smp to clk_eq   449        542    0.257         0.141         0.098
+clk_smp to clk_blk  2,623      3,071  -0.219        0.123         0.087
+clk_eq to clk_smp   83         115    0.180         -0.097        -0.065
+clk_eq to clk_blk   50         310    0.319         0.147         0.087
+clk_blk to clk_smp  152        7,465  0.282         0.207         0.138
 ==================  =========  =====  ============  ============  ============
 
 2.5 Read-back
@@ -188,30 +188,30 @@ crossing_skew.rpt                Python    one verdict for each mode and
 ===============================  ========  ===================================
 
 The OpenSTA sessions also record the worst setup and hold slack and what
-check_setup reports. For run r23 (release 1.2) every check passed, with setup
-0.000 ns at ss and hold +0.031 ns at ff in functional mode. In scan
+check_setup reports. For run r27 (release 1.3) every check passed, with setup
++0.031 ns at ss and hold +0.050 ns at ff in functional mode. In scan
 mode hclk, which the clock mux deselects, carries the tester's input budget
 like the other inputs. Release 1.0's scan.sdc left it without a delay, which
 check_setup reported.
 
-2.6 Misses at release 1.2
+2.6 Misses at release 1.3
 -------------------------
 
-Release 1.2 (commit 825f325, run r23) is signed off: the sign-off verdict is
+Release 1.3 (commit a3f7666, run r27) is signed off: the sign-off verdict is
 SIGNOFF PASS, with no pin over slew or load and no net over the antenna
 ratio at any corner. One target of the specification is missed, which the
-project's own clock report checks and signoff/pending lists. Setup at ss is
-met with no margin (0.000 ns). Release 1.1 (commit c705e21, run r18) was
-signed off with clk_smp at 3.701 ns from the pin. Release 1.0
+project's own clock report checks and signoff/pending lists. Release 1.2
+(commit 825f325, run r23) was signed off with clk_smp at 3.511 ns from the
+pin, and release 1.1 (commit c705e21, run r18) with 3.701 ns. Release 1.0
 (commit 64d3238, run r15) was not signed off, and its misses are listed in
 runs/r15_release.rst.
 
 =====================  ==============================  ==============================
 Miss                   Figure                          What the top must allow for
 =====================  ==============================  ==============================
-Insertion delay        clk_smp 3.511 ns at ss from     the latencies of section 5.3;
-                       the pin (limit 3.5); clk_blk    tt (1.968 ns) and ff (1.310
-                       3.498 ns and clk_eq 3.464 ns    ns) pass
+Insertion delay        clk_smp 3.537 ns at ss from     the latencies of section 5.3;
+                       the pin (limit 3.5); clk_blk    tt (1.985 ns) and ff (1.308
+                       3.489 ns and clk_eq 3.477 ns    ns) pass
                        meet 4.0
 =====================  ==============================  ==============================
 
@@ -388,7 +388,7 @@ The constraints put a sky130_fd_sc_hd__buf_4 driving cell on every input,
 clk_smp and hclk included, which stands for the chip's clock driver. Its
 delay is not part of the block's insertion, and the top must add the delay
 of its own driver into the pin's load. The pin's arrival after that cell and
-the pin's load, read on the routed release 1.2 tree (run r23), are listed in
+the pin's load, read on the routed release 1.3 tree (run r27), are listed in
 the table below. The load is that of
 the two band roots and the wire between them and the pin.
 
@@ -396,17 +396,17 @@ the two band roots and the wire between them and the pin.
 Corner         Arrival       Arrival       Pin load, cell  Pin load, wire
                late ns       early ns      inputs pF       pF
 =============  ============  ============  ==============  ==============
-ss_100C_1v60   0.209         0.188         0.0474          0.0120
-tt_025C_1v80   0.127         0.114         0.0474          0.0114
-ff_n40C_1v95   0.092         0.082         0.0478          0.0105
+ss_100C_1v60   0.209         0.187         0.0474          0.0118
+tt_025C_1v80   0.126         0.113         0.0474          0.0111
+ff_n40C_1v95   0.092         0.082         0.0478          0.0103
 =============  ============  ============  ==============  ==============
 
 The hclk pin drives the hclk multiplexer's input alone: 0.217 ns at ss after
-the driving cell, with 0.0034 pF of cell input and 0.0583 pF of wire.
+the driving cell, with 0.0034 pF of cell input and 0.0581 pF of wire.
 
-The figures of run r23 (release 1.2), on extracted wires, are listed in the
+The figures of run r27 (release 1.3), on extracted wires, are listed in the
 table below, with insertion counted from the pin. At the slow corner the
-build misses the insertion limit of clk_smp by 0.011 ns (signoff/pending),
+build misses the insertion limit of clk_smp by 0.037 ns (signoff/pending),
 so the top must plan for the slow-corner insertion shown. The skew within
 each domain passes at every corner since the clock balance pass on
 extracted wires.
@@ -414,14 +414,14 @@ extracted wires.
 =============  ==========================  ==========================
 Corner         Worst insertion, ns         Worst skew in a domain, ns
 =============  ==========================  ==========================
-ss_100C_1v60   3.511 (clk_smp)             0.291 (clk_smp), 0.330 (scan)
-tt_025C_1v80   1.968 (clk_smp)             0.209 (clk_blk), 0.234 (scan)
-ff_n40C_1v95   1.310 (clk_smp)             0.162 (clk_blk), 0.171 (scan)
+ss_100C_1v60   3.537 (clk_smp)             0.424 (clk_smp), 0.424 (scan)
+tt_025C_1v80   1.985 (clk_smp)             0.258 (clk_smp), 0.258 (scan)
+ff_n40C_1v95   1.308 (clk_smp)             0.170 (clk_smp), 0.170 (scan)
 =============  ==========================  ==========================
 
-From the pin, the insertion of clk_blk at ss is 3.498 ns and of clk_eq
-3.464 ns. The hclk registers see 1.447 ns at ss from their pin. The skew
-across a crossing is at most 0.207 ns at ss (section 2.4). Release 1.1's H
+From the pin, the insertion of clk_blk at ss is 3.489 ns and of clk_eq
+3.477 ns. The hclk registers see 1.450 ns at ss from their pin. The skew
+across a crossing is at most 0.319 ns at ss (section 2.4). Release 1.1's H
 tree gave clk_smp 3.701 ns at ss from the pin, 2.116 ns at tt and 1.418 ns
 at ff (run r18).
 
@@ -457,8 +457,8 @@ netlist (tests/gate/run_phase.py). Every register starts unknown, rst_smp_n
 is released at 0.05, 3.1, 6.3, 9.4 and 12.45 ns after a clk_smp edge, and one
 more case resets hresetn alone once the clocks run. The simulation checks
 every edge up to edge 96 and every copy of the two clock gates. Runs r10,
-r12, r13, r14, r15 (release 1.0), r17, r18 (release 1.1) and r23 (release
-1.2) pass it on their
+r12, r13, r14, r15 (release 1.0), r17, r18 (release 1.1), r23 (release
+1.2) and r27 (release 1.3) pass it on their
 synthesized and final netlists. The cell models have no
 timing, so the third-edge case of a release inside the setup window is not
 simulated.

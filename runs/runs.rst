@@ -102,4 +102,10 @@ r26   6677472   clean clone with the  -       -        -        -         -     
                 global placement
                 (stopped in global
                 route, GRT-0229)
+r27   a3f7666   release 1.3: clean    0.031   -        0.050    0         0      930,540 um2     r27_release
+                clone, make signoff
+                at 14 threads, make
+                -k signoff-checks
+                handoff beside;
+                signed off
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

@@ -19,31 +19,31 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 clk_smp per block | 2,048 | r23, bench workload run, `FIGURE block_cycles` |
-| Regeneration loop | at most 288 clk_smp | 70 in all 113 blocks | r23, `make check-loop` |
-| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r23, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.1% and 98.2% | RTL freeze, sign-off coverage (passes in r23) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 with the SRAM access counts; survivors 4, 102 and 110 shown unreachable under the schedule by SBY proofs (tests/formal) | r21 and r23 (r18: 29 of 30, 17 of 20) |
-| Setup at ss_100C_1v60, routed | no negative slack | +0.0004 ns, no endpoint missing | r23 |
-| Hold, removal in every mode and corner | no negative slack | +0.031 ns worst (ff) | r23 |
-| Insertion delay at ss, from the pin | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.511 ns clk_smp (over by 0.011 ns); clk_blk 3.498 ns, clk_eq 3.464 ns; 1.968 ns at tt, 1.310 ns at ff (release 1.1: 3.701 ns clk_smp from the pin, 3.909 ns through the driving cell) | r23, clock reports (r18 and r19 for release 1.1) |
-| Skew within a domain, across crossings | 0.6 ns | 0.330 ns in scan mode and 0.291 ns in clk_smp at ss, 0.207 ns across; 0.234 ns at tt | r23, clock and crossing skew reports |
-| Clock-pin slew at tt | 150 ps | no pin over (worst 103 ps) | r23, sign-off clocks check |
-| Slew and load limits | none over | none over at any corner | r23 |
-| Static IR drop | 3% per rail | 0.05% at 144.9 mW (estimate: SRAMs at 6 mW each) | r23 |
-| Outline | 5:1 at 45% starting utilization | core 5,045.74 x 1,009.12 um, 5.000:1 (the floorplan check measures the core), 44.94%; die 5,065.98 x 1,030.88 um, 4.914:1 | r23, floorplan check |
-| Signal layers | met1 to met4 | met1 to met4 | r23, floorplan check |
-| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r23 |
-| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r23, `make gate-phase` |
-| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r23 |
-| RTL against final netlist | equal | equal (561 of 32,785 points on random cycles) | r23 |
-| Antennas | none | none | r23 |
-| Cells | about 36,000 planned | 89,886 after the first flat synthesis (corrected, specification 15.3); 95,166 synthesized in release 1.2, as in release 1.1 | r01, r23 |
+| Throughput | 2,048 clk_smp per block | 2,048 | r27, bench workload run, `FIGURE block_cycles` |
+| Regeneration loop | at most 288 clk_smp | 70 in all 113 blocks | r27, `make check-loop` |
+| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r27, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.1% and 98.2% | r27, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 4, 102 and 110 shown unreachable under the schedule by SBY proofs (tests/formal); mutant 103, alive after the status change, caught by the registers test's reset sweeps | r27 (r21, r23) |
+| Setup at ss_100C_1v60, routed | no negative slack | +0.031 ns, no endpoint missing | r27 |
+| Hold, removal in every mode and corner | no negative slack | +0.050 ns worst (ff) | r27 |
+| Insertion delay at ss, from the pin | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.537 ns clk_smp (over by 0.037 ns); clk_blk 3.489 ns, clk_eq 3.477 ns; 1.985 ns at tt, 1.308 ns at ff (release 1.2: 3.511 ns; release 1.1: 3.701 ns) | r27, clock reports (r23, r18 and r19 for the earlier releases) |
+| Skew within a domain, across crossings | 0.6 ns | 0.424 ns in clk_smp and in scan mode at ss, 0.319 ns across; 0.258 ns at tt | r27, clock and crossing skew reports |
+| Clock-pin slew at tt | 150 ps | no pin over (worst 111 ps) | r27, sign-off clocks check |
+| Slew and load limits | none over | none over at any corner | r27 |
+| Static IR drop | 3% per rail | 0.05% at 143.4 mW (estimate: SRAMs at 6 mW each) | r27 |
+| Outline | 5:1 at 45% starting utilization | core 5,045.74 x 1,009.12 um, 5.000:1 (the floorplan check measures the core), 44.99%; die 5,065.98 x 1,030.88 um, 4.914:1 | r27, floorplan check |
+| Signal layers | met1 to met4 | met1 to met4 | r27, floorplan check |
+| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r27 |
+| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r27, `make gate-phase` |
+| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r27 |
+| RTL against final netlist | equal | equal (562 of 32,785 points on random cycles) | r27 |
+| Antennas | none | none | r27 |
+| Cells | about 36,000 planned | 89,886 after the first flat synthesis (corrected, specification 15.3); 95,360 synthesized in release 1.3 (release 1.2: 95,166) | r01, r27 |
 | Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
-The figures are those of run r23 (release 1.2, commit 825f325), from a
+The figures are those of run r27 (release 1.3, commit a3f7666), from a
 clean clone, whose sign-off verdict is **SIGNOFF PASS**. One target of the
-specification stays missed: clk_smp's insertion delay at ss, by 0.011 ns,
+specification stays missed: clk_smp's insertion delay at ss, by 0.037 ns,
 which the project's own clock report checks (listed in signoff/pending).
 
 ## Required tools
@@ -116,46 +116,36 @@ clkdlybuf4s50_1.
 
 ## Status
 
-**Release 1.2** is commit 825f325, built, signed off and handed off by run
-r23 from a clean clone with an empty build folder (runs/r23_release.rst):
-`make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` built
-every stage to the GDS and was stopped in the sign-off command's DRC by the
-end of a session; the same command again in the same clone, with
-SIGNOFF_CORES=14, found every stage up to date, ran the whole sign-off
-command and the own checks, and was followed by one `make handoff`. Its
-verdict is **SIGNOFF PASS**: 29 checks pass, with no pin over slew or load
-and no net over the antenna ratio at any corner. Every own check passes
-except the clock report at ss, which fails on clk_smp's insertion delay,
-3.511 ns from the pin against 3.5 ns, the one target of the specification
-that stays missed (signoff/pending). Setup at ss is met with 0.4 ps to spare
-(+0.0004 ns in the sign-off slack check).
+**Release 1.3** is commit a3f7666, built, signed off and handed off by run
+r27 from a clean clone with an empty build folder (runs/r27_release.rst):
+`make signoff NUM_CORES=14 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` built
+every stage to the GDS in 3 h 44 min and ran the whole sign-off command
+and the own checks; `make -k signoff-checks handoff NUM_CORES=4` ran beside
+the sign-off command in the same clone. Its verdict is **SIGNOFF PASS**:
+29 checks pass, with no pin over slew or load and no net over the
+antenna ratio at any corner. Every own check passes except the clock report
+at ss, which fails on clk_smp's insertion delay, 3.537 ns from the pin
+against 3.5 ns, the one target of the specification that stays missed
+(signoff/pending). Setup at ss is met with 0.031 ns to spare.
 
-Release 1.2 builds the fourth clock tree, a spine per band with the balance
-at the taps (Stint-FDE specification, section 16.3), and counts insertion
-from the block pin in the clock and crossing skew reports (run r19).
-Against release 1.1 it takes clk_smp's insertion at ss from 3.701 to 3.511
-ns (from the pin), clk_blk from 3.655 to 3.498 ns and clk_eq from 3.647 to
-3.464 ns, with the skew at ss within 0.33 ns in every mode and 0.21 ns
-across crossings. The SRAM models count every port's accesses, which
-catches mutant 100, and SBY proofs show mutants 4, 102 and 110 unreachable
-under the schedule (run r21). The own checks plant 38 bad inputs
-(runs/checks_bad_inputs.rst).
+Release 1.3 measures the first status transfer after a sample-side reset
+from zero, so that a framing discard or a sent block counted right after
+rst_smp_n sets its IRQ_STATUS bit (Stint-FDE interface, section 3); the
+bench's registers test failed without it. Its flow is release 1.2's with
+the changes of run r25: both clock balances aim the latest register of each
+branch, held to 3.20 ns at ss from the pin on the clock tree stage's fitted
+estimates and to 3.40 ns on extracted wires; the ECO setup and resize
+passes repair to a margin of 10 ps; and every incremental route first
+routes whole each net whose square wire end lies on a router worker's edge
+inside a pin of its own net, which removed the DRT-1231 restarts. On
+release 1.3's placement the slowest branch already read 3.538 ns from the
+pin before the balance on extracted wires, so clk_smp's insertion came out
+at 3.537 ns (release 1.2: 3.511 ns).
 
-Main has changed the flow since release 1.2, and these changes are not
-released yet (runs/r25_clock_branches.rst). Both clock balances aim the
-latest register of each branch at the target, held to 3.20 ns at ss from
-the pin on the clock tree stage's fitted estimates and to 3.40 ns on
-extracted wires, and the balance on extracted wires counts its clkbuf_2 at
-its delay in place (0.23 ns). The ECO setup and resize passes repair to a
-margin of 10 ps. Every incremental route first routes whole each net whose
-square wire end lies on a router worker's edge inside a pin of its own net,
-which removes the cause of the DRT-1231 restarts. Run r25 took these
-changes from release 1.2's detailed placement at 8 threads.
+The RTL is frozen at commit 6c3dc4e, with two later changes that a run
+report and a failing test called for (specification, section 1).
 
-The RTL is frozen at commit 6c3dc4e, with one later change that the run r12
-setup report called for (specification, section 1).
-
-Closed at release 1.2: the specification, interface, review and integration
+Closed at release 1.3: the specification, interface, review and integration
 documents; the reference model and its vectors; the RTL at E = 8; the
 testbench (bit-exact against the model, block period 2,048), coverage and
 mutants above their bars; constraints of both modes; the flow from
@@ -169,24 +159,29 @@ insertion; clock-pin slew; the rtl comparison; routing with no router
 marker; equivalence, structure, crossings, gate simulation, power, IR drop,
 DRC and LVS passing in sign-off; the crossing skew report; the phase of the
 divided clocks after reset; the scan shift with every SRAM deselected; the
-hand-off views and their read-back; CI in about 10 to 17 minutes (989 s for
-the last landing).
+hand-off views and their read-back; CI in about 15 to 20 minutes (929 s
+locally on a clean clone of a3f7666 with an empty HOME).
 
-Open at release 1.2 (run r23; the row of signoff/pending):
+Open at release 1.3 (run r27; the row of signoff/pending):
 
 | Miss | Figure at ss | Cause |
 |---|---|---|
-| Insertion delay, own clock report | clk_smp 3.511 ns from the pin against 3.5 (release 1.1: 3.701 ns); clk_blk and clk_eq meet 4.0; tt and ff pass | the clock balance on extracted wires raises each branch's mean to the slowest functional branch's (about 3.50 ns from the pin), and the registers of a branch spread around its mean, so the latest one (tap north 2) ends 0.011 ns over; the spine is the fourth tree, after runs r10, r12 and r17 |
+| Insertion delay, own clock report | clk_smp 3.537 ns from the pin against 3.5 (release 1.2: 3.511 ns, release 1.1: 3.701 ns); clk_blk and clk_eq meet 4.0; tt and ff pass | the branch clock_free_north_3_28 of tap north 3 read 3.538 ns from the pin before the clock balance on extracted wires, above the balance's limit of 3.40 ns, while the clock tree stage had held its balance to 3.20 ns on placement estimates; the balance only adds delay; the spine is the fourth tree, after runs r10, r12 and r17 |
 
-A clean-clone `make signoff` of release 1.2 took about 8 h 14 min in all,
-more than one session allows: 6 h 8 min at 8 threads from the clone to the GDS (run r23, with
-another run beside it for the first 4.6 hours), then 2 h 6 min
-for the sign-off command (91 min, 5,437 s of it in DRC) and the own checks
-(35 min) at SIGNOFF_CORES=14, with a 4-thread run beside it for most of
-that time. A release run is pinned to `make signoff NUM_CORES=14
-SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` with nothing beside it, since the
+A clean-clone release of 1.3 took 4 h 52 min (17,515 s) in one run: 3 h 44 min at 14
+threads from the clone to the GDS, with nothing beside it, then
+58 min for the sign-off command (3,450 s of it in DRC), with the
+own checks and the hand-off views (1,850 s at 4 threads) beside it, and
+32 min for the own checks of `make signoff` itself. A release run
+is pinned to `make signoff NUM_CORES=14 SIGNOFF_CORES=14
+SIGNOFF_FLAGS=--record` with nothing beside the flow's stages, since the
 router's results depend on the thread count. A release whose figures come
 from another thread count than its trials' says so in its record.
+
+Release 1.2 (commit 825f325, run r23) was SIGNOFF PASS with clk_smp's
+insertion at 3.511 ns from the pin, after the spine per band and the
+balance at the taps; it rebuilds from a clean clone checked out at its
+commit with the commands of its own README (runs/r23_release.rst).
 
 Releases 1.1 and 1.0 stay buildable from their commits: a clean clone
 checked out at c705e21 or 64d3238 rebuilds and signs it off with the
