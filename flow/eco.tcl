@@ -37,10 +37,13 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 # The clock pass counts the widest deficit of a branch's latest register
-# against the target as its negative slack. The target is the latest
-# functional register, held to CLOCK_BALANCE_LIMIT from the pin.
+# against the target as its negative slack, and the functional branches
+# later than CLOCK_BALANCE_LIMIT from the pin in the place of the pins over
+# slew or load. The target is the latest functional register, held to that
+# limit.
 if {$eco_repair eq "clock"} {
   source flow/clock_branches.tcl
+  source flow/clock_trim.tcl
   set hclk_mux [$block findInst u_clocks.u_hclk_mux.u_cell]
   set branches [find_branches $hclk_mux]
   set smallest_delay [tcl::mathfunc::min {*}[lmap {cell delay} $::env(CLOCK_BALANCE_CELLS) {set delay}]]
@@ -51,7 +54,8 @@ proc violations {} {
     set latencies [branch_latencies $::branches $::hclk_mux]
     set target [balance_target $latencies $::env(CLOCK_BALANCE_LIMIT)]
     set deficit [tcl::mathfunc::max {*}[lmap entry $latencies {expr {$target - [lindex $entry 1]}}]]
-    return [list [expr {-$deficit * 1e-9}] 0]
+    set late [late_branches $latencies [expr {$::env(CLOCK_BALANCE_LIMIT) + [pin_arrival_ns]}]]
+    return [list [expr {-$deficit * 1e-9}] $late]
   }
   set side [expr {$::eco_repair eq "setup" ? "max" : "min"}]
   set slack [sta::worst_slack_cmd $side]
@@ -62,10 +66,10 @@ proc violations {} {
 lassign [violations] slack electrical
 set report [open $build/reports/$stage.rpt w]
 puts $report "stage $stage, $eco_mode.sdc at $eco_corner, extracted wires\n"
-puts $report [format "%-8s %-10s %10s %12s" when repair slack_ns electrical]
+puts $report [format "%-8s %-10s %10s %12s" when repair slack_ns [expr {$eco_repair eq "clock" ? "late" : "electrical"}]]
 puts $report [format "%-8s %-10s %10s %12d" before $eco_repair [sta::format_time $slack 3] $electrical]
 if {$eco_repair eq "clock"} {
-  set settled [expr {-$slack * 1e9 < $smallest_delay}]
+  set settled [expr {-$slack * 1e9 < $smallest_delay && $electrical == 0}]
 } elseif {$eco_repair eq "setup"} {
   set settled [expr {$slack >= $::env(ECO_SETUP_MARGIN) * 1e-9 && $electrical == 0}]
 } else {
@@ -225,8 +229,14 @@ if {$eco_repair eq "setup"} {
   # than past the target. On run r23 the nominal figures with a sixth added
   # (0.17 ns for clkbuf_2, which ran at 0.18 to 0.25 ns) took a padded
   # branch 0.011 ns past the target.
+  #
+  # A branch later than the limit first loses clock buffers ahead of its
+  # gate (flow/clock_trim.tcl), and enters the balance at its figure less
+  # what it lost.
   set latencies [branch_latencies $branches $hclk_mux]
   report_branches $latencies
+  set limit [expr {$::env(CLOCK_BALANCE_LIMIT) + [pin_arrival_ns]}]
+  set latencies [trim_branches $latencies $limit $report]
   set target [balance_target $latencies $::env(CLOCK_BALANCE_LIMIT)]
   puts [format "eco: balance target %.3f ns from the pin" [expr {$target - [pin_arrival_ns]}]]
   puts "eco: [balance_round $latencies $target clock_balance $::env(CLOCK_BALANCE_CELLS) 1 1.0] clock buffers"
@@ -385,5 +395,11 @@ save_stage
 extract $build/$stage.odb
 lassign [violations] slack electrical
 puts $report [format "%-8s %-10s %10s %12d" after $eco_repair [sta::format_time $slack 3] $electrical]
+if {$eco_repair eq "clock"} {
+  set functional [lsearch -all -inline -not -glob [branch_latencies $branches $hclk_mux] *hclk_mux*]
+  set latest [lindex [lsort -real -decreasing -index 1 $functional] 0]
+  puts $report [format "\nlatest functional branch %s at %.3f ns from the pin" \
+                  [lindex $latest 0] [expr {[lindex $latest 1] - [pin_arrival_ns]}]]
+}
 puts $report "\n[llength $changed] new or resized cells, [llength $touched] nets routed again, $reopened open nets routed again whole"
 close $report
