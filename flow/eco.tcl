@@ -2,8 +2,9 @@
 #  eco.tcl  Repair of one mode and corner on the routed block
 # ==============================================================================
 
-# The caller sets eco_mode, eco_corner and eco_repair (setup, hold, or clock
-# for the balance of the clock branches). Timing
+# The caller sets eco_mode, eco_corner and eco_repair (setup, hold, trim for
+# delay taken out of late clock branches, or clock for the balance of the
+# clock branches). Timing
 # is read on wires extracted from the routed block. Only new and resized
 # cells may move, and only their nets are routed again. A pass that finds
 # nothing to repair saves the block as it came.
@@ -37,24 +38,30 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 # The clock pass counts the widest deficit of a branch's latest register
-# against the target as its negative slack, and the functional branches
-# later than CLOCK_BALANCE_LIMIT from the pin in the place of the pins over
-# slew or load. The target is the latest functional register, held to that
-# limit.
-if {$eco_repair eq "clock"} {
+# against the target as its negative slack, and the trim pass the latest
+# functional register's excess over CLOCK_BALANCE_LIMIT from the pin; both
+# count the functional branches later than that limit in the place of the
+# pins over slew or load. The target is the latest functional register,
+# held to that limit.
+if {$eco_repair in {clock trim}} {
   source flow/clock_branches.tcl
-  source flow/clock_trim.tcl
+  source flow/trim_branches.tcl
   set hclk_mux [$block findInst u_clocks.u_hclk_mux.u_cell]
   set branches [find_branches $hclk_mux]
   set smallest_delay [tcl::mathfunc::min {*}[lmap {cell delay} $::env(CLOCK_BALANCE_CELLS) {set delay}]]
 }
 
 proc violations {} {
-  if {$::eco_repair eq "clock"} {
+  if {$::eco_repair in {clock trim}} {
     set latencies [branch_latencies $::branches $::hclk_mux]
+    set limit [expr {$::env(CLOCK_BALANCE_LIMIT) + [pin_arrival_ns]}]
+    set late [late_branches $latencies $limit]
+    if {$::eco_repair eq "trim"} {
+      set latest [balance_target $latencies]
+      return [list [expr {min(0.0, $limit - $latest) * 1e-9}] $late]
+    }
     set target [balance_target $latencies $::env(CLOCK_BALANCE_LIMIT)]
     set deficit [tcl::mathfunc::max {*}[lmap entry $latencies {expr {$target - [lindex $entry 1]}}]]
-    set late [late_branches $latencies [expr {$::env(CLOCK_BALANCE_LIMIT) + [pin_arrival_ns]}]]
     return [list [expr {-$deficit * 1e-9}] $late]
   }
   set side [expr {$::eco_repair eq "setup" ? "max" : "min"}]
@@ -66,10 +73,12 @@ proc violations {} {
 lassign [violations] slack electrical
 set report [open $build/reports/$stage.rpt w]
 puts $report "stage $stage, $eco_mode.sdc at $eco_corner, extracted wires\n"
-puts $report [format "%-8s %-10s %10s %12s" when repair slack_ns [expr {$eco_repair eq "clock" ? "late" : "electrical"}]]
+puts $report [format "%-8s %-10s %10s %12s" when repair slack_ns [expr {$eco_repair in {clock trim} ? "late" : "electrical"}]]
 puts $report [format "%-8s %-10s %10s %12d" before $eco_repair [sta::format_time $slack 3] $electrical]
 if {$eco_repair eq "clock"} {
   set settled [expr {-$slack * 1e9 < $smallest_delay && $electrical == 0}]
+} elseif {$eco_repair eq "trim"} {
+  set settled [expr {$electrical == 0}]
 } elseif {$eco_repair eq "setup"} {
   set settled [expr {$slack >= $::env(ECO_SETUP_MARGIN) * 1e-9 && $electrical == 0}]
 } else {
@@ -221,6 +230,10 @@ if {$eco_repair eq "setup"} {
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+} elseif {$eco_repair eq "trim"} {
+  set latencies [branch_latencies $branches $hclk_mux]
+  report_branches $latencies
+  trim_branches $branches $hclk_mux $latencies [expr {$::env(CLOCK_BALANCE_LIMIT) + [pin_arrival_ns]}] $report
 } elseif {$eco_repair eq "clock"} {
   # Each branch gets the whole of its deficit at once, as a chain of clock
   # buffers ahead of its gate, since the new cells' wires are not known
@@ -230,13 +243,13 @@ if {$eco_repair eq "setup"} {
   # (0.17 ns for clkbuf_2, which ran at 0.18 to 0.25 ns) took a padded
   # branch 0.011 ns past the target.
   #
-  # A branch later than the limit first loses clock buffers ahead of its
-  # gate (flow/clock_trim.tcl), and enters the balance at its figure less
-  # what it lost.
+  # A branch still later than the limit after the trim pass
+  # (flow/clock_trim.tcl) first loses padding buffers of its tap or clock
+  # buffers ahead of its gate in the same way.
   set latencies [branch_latencies $branches $hclk_mux]
   report_branches $latencies
   set limit [expr {$::env(CLOCK_BALANCE_LIMIT) + [pin_arrival_ns]}]
-  set latencies [trim_branches $latencies $limit $report]
+  set latencies [trim_branches $branches $hclk_mux $latencies $limit $report]
   set target [balance_target $latencies $::env(CLOCK_BALANCE_LIMIT)]
   puts [format "eco: balance target %.3f ns from the pin" [expr {$target - [pin_arrival_ns]}]]
   puts "eco: [balance_round $latencies $target clock_balance $::env(CLOCK_BALANCE_CELLS) 1 1.0] clock buffers"
@@ -395,7 +408,7 @@ save_stage
 extract $build/$stage.odb
 lassign [violations] slack electrical
 puts $report [format "%-8s %-10s %10s %12d" after $eco_repair [sta::format_time $slack 3] $electrical]
-if {$eco_repair eq "clock"} {
+if {$eco_repair in {clock trim}} {
   set functional [lsearch -all -inline -not -glob [branch_latencies $branches $hclk_mux] *hclk_mux*]
   set latest [lindex [lsort -real -decreasing -index 1 $functional] 0]
   puts $report [format "\nlatest functional branch %s at %.3f ns from the pin" \

@@ -155,10 +155,12 @@ $(eval $(call flow_stage,detail_route,global_route))
 $(eval $(call flow_stage,antenna,detail_route,flow/reroute.tcl flow/antenna_rounds.tcl flow/extract.tcl flow/extraction.tcl))
 
 # ECO passes on the routed block, one mode and corner each, ahead of the
-# final stage. The clock branches are balanced first on extracted wires, so
+# final stage. Delay is first taken out of clock branches later than the
+# balance limit, and the branches are then balanced on extracted wires, so
 # that the hold passes see the final tree.
 eco_files = flow/eco.tcl flow/reroute.tcl flow/antenna_rounds.tcl flow/sram_buffer.tcl flow/extract.tcl flow/extraction.tcl constraints/func.sdc constraints/scan.sdc
-$(eval $(call flow_stage,clock_balance,antenna,$(eco_files) flow/clock_branches.tcl flow/clock_trim.tcl))
+$(eval $(call flow_stage,clock_trim,antenna,$(eco_files) flow/clock_branches.tcl flow/trim_branches.tcl))
+$(eval $(call flow_stage,clock_balance,clock_trim,$(eco_files) flow/clock_branches.tcl flow/trim_branches.tcl))
 $(eval $(call flow_stage,eco_setup,clock_balance,$(eco_files)))
 $(eval $(call flow_stage,eco_resize,eco_setup,$(eco_files)))
 $(eval $(call flow_stage,eco_hold,eco_resize,$(eco_files)))
