@@ -887,7 +887,8 @@ the wider wire no lower resistance (run r11). The tree is built on the
 wire figures of a minimum-width met3 signal net (300 ohm/mm, 0.2 pF/mm,
 run r11) rather than the figures fitted to the H tree's detours, because a
 near tap padded for wire delay that the routed spine does not have would
-end late, and the balance on extracted wires can only add delay.
+end late, and the balance on extracted wires takes padding out only of a
+tap with a branch over its limit.
 
 The spine is driver-limited, and its delay per millimetre barely depends on
 the spacing (run r11). The last stage stands before the last three taps
@@ -917,12 +918,13 @@ more than 12 gates gets further drivers beside it, each serving a compact
 part of its gates. The tree builder builds only the hclk tree below the hclk
 mux.
 
-Clock buffers (clkbuf_1 and clkbuf_2) ahead of each gate then bring the mean
-latency of its flops to that of the slowest functional branch, taking up
-what the tap padding leaves. They are inverter pairs, whose delay tracks the
-spine's from ss to ff, where delay cells slow 2.6 to 3.0 times against about
-2.1. The branches are balanced again on extracted wires after routing
-(section 16.5).
+Clock buffers (clkbuf_1 and clkbuf_2) ahead of each gate then bring the
+latest register of its branch to that of the slowest functional branch, held
+to 3.20 ns at ss from the clk_smp pin on the placement estimates of section
+16.5, taking up what the tap padding leaves. They are inverter pairs, whose
+delay tracks the spine's from ss to ff, where delay cells slow 2.6 to 3.0
+times against about 2.1. The branches are balanced again on extracted wires
+after routing (section 16.5).
 
 In scan mode the hclk mux takes clk_smp from a tap of its own on the root net
 of its band (clock_tap_hclk). The padding brings that tap to the others'
@@ -972,18 +974,31 @@ mode, where the shift paths and the reset bypass are timed. Case analysis on
 test_mode and scan_en is lifted around each electrical repair, since it hides
 their nets from the repair.
 
-After detailed routing and antenna repair, five ECO passes run on the routed
-database: the clock branches balanced in functional mode at ss_100C_1v60,
-setup and the electrical limits in functional mode at ss_100C_1v60, the same
-again by sizing alone, hold in functional mode at ff_n40C_1v95 and hold in
-scan mode at ff_n40C_1v95. Each
-reads wires extracted in a session of its own, repairs, keeps every cell but
-the new and resized ones in place, and routes again only the nets whose pins
-changed or whose cells moved or abut a moved cell. A pass that finds nothing
-to repair leaves the database as it is. The balance pass puts a chain of
-clock buffers ahead of each gate whose branch runs early by more than 1.15
-times the smallest buffer's delay, so that the hold passes see the final
-tree. Ahead of its repair, the setup pass sizes up, a step at a time and at
+After detailed routing and antenna repair, six ECO passes run on the routed
+database: the clock branches trimmed and then balanced in functional mode at
+ss_100C_1v60, setup and the electrical limits in functional mode at
+ss_100C_1v60, the same again by sizing alone, hold in functional mode at
+ff_n40C_1v95 and hold in scan mode at ff_n40C_1v95. Each reads wires
+extracted in a session of its own, repairs, keeps every cell but the new and
+resized ones in place, and routes again only the nets whose pins changed or
+whose cells moved or abut a moved cell. A pass that finds nothing to repair
+leaves the database as it is.
+
+Two clock passes run first, so that the hold passes see the final tree.
+The trim pass takes delay out of the tree where a functional branch's
+latest register is later than 3.40 ns at ss from the clk_smp pin: its tap
+loses padding buffers from the tap's end, fewest first and never the last
+one, which the spine's stage drives, until that register less the arrival
+of the stages left out is within 3.40 ns, and a branch still later loses
+the clock buffers of the clock tree stage ahead of its gate in the same
+way. Its report lists each tap and branch trimmed and each branch left
+later than 3.40 ns. The balance pass then times the trimmed tree on its own
+extraction, trims in the same way a branch still over 3.40 ns, and gives
+every branch whose latest register runs earlier than the latest functional
+register, held to 3.40 ns, by at least a clkbuf_2's delay in place (counted
+at 0.23 ns) a chain of clkbuf_2 ahead of its gate.
+
+Ahead of its repair, the setup pass sizes up, a step at a time and at
 most three steps, the driver of every signal net over slew or load on the
 extracted wires, and puts a buffer against every SRAM output over its load,
 since repair_design times the nets on global-route estimates. Those
