@@ -164,7 +164,7 @@ $(eval $(call flow_stage,clock_balance,clock_trim,$(eco_files) flow/clock_branch
 $(eval $(call flow_stage,eco_setup,clock_balance,$(eco_files)))
 $(eval $(call flow_stage,eco_resize,eco_setup,$(eco_files)))
 $(eval $(call flow_stage,eco_resize2,eco_resize,$(eco_files) flow/eco_resize.tcl))
-$(eval $(call flow_stage,eco_resize3,eco_resize2,$(eco_files) flow/eco_resize.tcl))
+$(eval $(call flow_stage,eco_resize3,eco_resize2,$(eco_files)))
 $(eval $(call flow_stage,eco_hold,eco_resize3,$(eco_files)))
 $(eval $(call flow_stage,eco_scan,eco_hold,$(eco_files)))
 $(eval $(call flow_stage,final,eco_scan))
