@@ -57,13 +57,18 @@ proc midpoint_buffers {} {
 }
 
 # The setup branch of flow/eco.tcl runs with repair_design left out, and
-# repair_timing held to sizing and pin swaps after the buffers above.
+# repair_timing held to sizing after the buffers above. A pin swap moves a
+# net onto a pin that its extracted parasitics do not reach, and is timed
+# wrongly: on run r28 this pass, with swaps, counted +0.018 ns at ss for two
+# swapped cells on u_sequencer.u_feeder.lookup_index[2] to tap_value[20],
+# and its extraction read -0.064 ns; the next pass swapped them back for
+# -0.009 ns, and the one after that swapped them again for -0.064 ns.
 rename repair_design repair_design_full
 proc repair_design {args} {}
 rename repair_timing repair_timing_full
 proc repair_timing {args} {
   midpoint_buffers
-  repair_timing_full {*}$args -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing_full {*}$args -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
 
 set eco_mode   func
