@@ -264,12 +264,16 @@ reference.
        taps' load counted, 1.1 ns local with at most four leaves a gate,
        0.2 ns of spread, 3.3 ns in all. The stages are placed so that the
        farthest taps need no polarity inverter, and the spine runs on met3.
+       A tap whose branch is over 3.40 ns on extracted wires loses padding
+       before the balance (Stint-FDE specification, section 16.5).
      - Trial trees at the clock tree stage, trunk and local parts per tap
        (run r20); clock reports of the full run after detailed routing,
        3.473 ns at ss before the balance pass (run r22); 3.511
        ns at ss after it, 0.011 ns over the limit (run r23, release 1.2);
        3.537 ns at ss, 0.037 ns over, with a branch already at 3.538 ns
-       before the balance (run r27, release 1.3).
+       before the balance (run r27, release 1.3); 3.460 ns at ss from the
+       pin, within the limit, after the trim pass took a padding buffer
+       out of tap north 3 ahead of the balance (run r28, release 1.4).
    * - C8
      - The clock report counted insertion from the clock's ideal source,
        through the driving cell that the constraints put on the port. That

@@ -131,7 +131,7 @@ of the pair with the largest skew. The script fails where a skew is over
 0.6 ns, where a direction other than clk_blk to clk_eq has no path, or where
 it cannot run. clk_blk and clk_eq meet only in the weight SRAM.
 
-The figures of run r27 (release 1.3) are listed in the table below. Each
+The figures of run r28 (release 1.4) are listed in the table below. Each
 skew is the one of larger size of both modes, and the counts are those of the
 functional mode. In
 scan mode the reset synchronizer is bypassed, which leaves 200 and 169
@@ -140,11 +140,11 @@ endpoints from clk_smp to clk_eq and clk_blk.
 ==================  =========  =====  ============  ============  ============
 Crossing            Endpoints  Pairs  ss skew, ns   tt skew, ns   ff skew, ns
 ==================  =========  =====  ============  ============  ============
-clk_smp to clk_eq   449        542    0.257         0.141         0.098
-clk_smp to clk_blk  2,623      3,071  -0.219        0.123         0.087
-clk_eq to clk_smp   83         115    0.180         -0.097        -0.065
-clk_eq to clk_blk   50         310    0.319         0.147         0.087
-clk_blk to clk_smp  152        7,465  0.282         0.207         0.138
+clk_smp to clk_eq   449        542    0.230         0.101         0.072
+clk_smp to clk_blk  2,623      3,071  -0.208        0.136         0.093
+clk_eq to clk_smp   83         115    0.205         0.098         -0.061
+clk_eq to clk_blk   50         310    -0.170        -0.097        -0.065
+clk_blk to clk_smp  152        7,465  0.305         0.162         -0.107
 ==================  =========  =====  ============  ============  ============
 
 2.5 Read-back
@@ -188,32 +188,20 @@ crossing_skew.rpt                Python    one verdict for each mode and
 ===============================  ========  ===================================
 
 The OpenSTA sessions also record the worst setup and hold slack and what
-check_setup reports. For run r27 (release 1.3) every check passed, with setup
-+0.031 ns at ss and hold +0.050 ns at ff in functional mode. In scan
+check_setup reports. For run r28 (release 1.4) every check passed, with setup
++0.033 ns at ss and hold +0.022 ns at ff in functional mode. In scan
 mode hclk, which the clock mux deselects, carries the tester's input budget
 like the other inputs. Release 1.0's scan.sdc left it without a delay, which
 check_setup reported.
 
-2.6 Misses at release 1.3
--------------------------
+2.6 Release 1.4
+---------------
 
-Release 1.3 (commit a3f7666, run r27) is signed off: the sign-off verdict is
+Release 1.4 (commit 638c528, run r28) is signed off: the sign-off verdict is
 SIGNOFF PASS, with no pin over slew or load and no net over the antenna
-ratio at any corner. One target of the specification is missed, which the
-project's own clock report checks and signoff/pending lists. Release 1.2
-(commit 825f325, run r23) was signed off with clk_smp at 3.511 ns from the
-pin, and release 1.1 (commit c705e21, run r18) with 3.701 ns. Release 1.0
-(commit 64d3238, run r15) was not signed off, and its misses are listed in
-runs/r15_release.rst.
-
-=====================  ==============================  ==============================
-Miss                   Figure                          What the top must allow for
-=====================  ==============================  ==============================
-Insertion delay        clk_smp 3.537 ns at ss from     the latencies of section 5.3;
-                       the pin (limit 3.5); clk_blk    tt (1.985 ns) and ff (1.308
-                       3.489 ns and clk_eq 3.477 ns    ns) pass
-                       meet 4.0
-=====================  ==============================  ==============================
+ratio at any corner, and the project's own checks pass, the clock reports
+included. No target of the specification is missed. The figures of earlier
+releases are in their run records (runs/r27_release.rst for release 1.3).
 
 3 Outline, pins and layers
 ==========================
@@ -388,7 +376,7 @@ The constraints put a sky130_fd_sc_hd__buf_4 driving cell on every input,
 clk_smp and hclk included, which stands for the chip's clock driver. Its
 delay is not part of the block's insertion, and the top must add the delay
 of its own driver into the pin's load. The pin's arrival after that cell and
-the pin's load, read on the routed release 1.3 tree (run r27), are listed in
+the pin's load, read on the routed release 1.4 tree (run r28), are listed in
 the table below. The load is that of
 the two band roots and the wire between them and the pin.
 
@@ -396,34 +384,29 @@ the two band roots and the wire between them and the pin.
 Corner         Arrival       Arrival       Pin load, cell  Pin load, wire
                late ns       early ns      inputs pF       pF
 =============  ============  ============  ==============  ==============
-ss_100C_1v60   0.209         0.187         0.0474          0.0118
-tt_025C_1v80   0.126         0.113         0.0474          0.0111
-ff_n40C_1v95   0.092         0.082         0.0478          0.0103
+ss_100C_1v60   0.180         0.162         0.0395          0.0106
+tt_025C_1v80   0.108         0.097         0.0395          0.0101
+ff_n40C_1v95   0.078         0.070         0.0398          0.0094
 =============  ============  ============  ==============  ==============
 
-The hclk pin drives the hclk multiplexer's input alone: 0.217 ns at ss after
-the driving cell, with 0.0034 pF of cell input and 0.0581 pF of wire.
+The hclk pin drives the hclk multiplexer's input alone: 0.203 ns at ss after
+the driving cell, with 0.0024 pF of cell input and 0.0549 pF of wire.
 
-The figures of run r27 (release 1.3), on extracted wires, are listed in the
-table below, with insertion counted from the pin. At the slow corner the
-build misses the insertion limit of clk_smp by 0.037 ns (signoff/pending),
-so the top must plan for the slow-corner insertion shown. The skew within
-each domain passes at every corner since the clock balance pass on
-extracted wires.
+The figures of run r28 (release 1.4), on extracted wires, are listed in the
+table below, with insertion counted from the pin. Every insertion and skew
+is within its limit at every corner, in both modes.
 
 =============  ==========================  ==========================
 Corner         Worst insertion, ns         Worst skew in a domain, ns
 =============  ==========================  ==========================
-ss_100C_1v60   3.537 (clk_smp)             0.424 (clk_smp), 0.424 (scan)
-tt_025C_1v80   1.985 (clk_smp)             0.258 (clk_smp), 0.258 (scan)
-ff_n40C_1v95   1.308 (clk_smp)             0.170 (clk_smp), 0.170 (scan)
+ss_100C_1v60   3.460 (clk_smp)             0.416 (clk_smp), 0.416 (scan)
+tt_025C_1v80   1.950 (clk_blk)             0.264 (clk_smp), 0.271 (scan)
+ff_n40C_1v95   1.295 (clk_smp)             0.185 (clk_smp), 0.185 (scan)
 =============  ==========================  ==========================
 
-From the pin, the insertion of clk_blk at ss is 3.489 ns and of clk_eq
-3.477 ns. The hclk registers see 1.450 ns at ss from their pin. The skew
-across a crossing is at most 0.319 ns at ss (section 2.4). Release 1.1's H
-tree gave clk_smp 3.701 ns at ss from the pin, 2.116 ns at tt and 1.418 ns
-at ff (run r18).
+From the pin, the insertion of clk_blk at ss is 3.448 ns and of clk_eq
+3.334 ns. The hclk registers see 1.433 ns at ss from their pin. The skew
+across a crossing is at most 0.305 ns at ss (section 2.4).
 
 5.4 Phase after reset
 ---------------------
@@ -458,7 +441,7 @@ is released at 0.05, 3.1, 6.3, 9.4 and 12.45 ns after a clk_smp edge, and one
 more case resets hresetn alone once the clocks run. The simulation checks
 every edge up to edge 96 and every copy of the two clock gates. Runs r10,
 r12, r13, r14, r15 (release 1.0), r17, r18 (release 1.1), r23 (release
-1.2) and r27 (release 1.3) pass it on their
+1.2), r27 (release 1.3) and r28 (release 1.4) pass it on their
 synthesized and final netlists. The cell models have no
 timing, so the third-edge case of a release inside the setup window is not
 simulated.

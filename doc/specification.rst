@@ -857,7 +857,7 @@ sky130_fd_sc_hd__clkbuf_16 side by side beside the pin and one straight
 spine along the band's centre line, and no clock wire crosses the macro row.
 The tree is drawn over the outline in runs/clock_tree.png, and the units
 that it serves in runs/placement_units.png (both made by make pictures from
-the clock tree stage of run r27, release 1.3).
+the clock tree stage of run r28, release 1.4).
 
 ==================  ========================================================
 Part                Build

@@ -108,4 +108,11 @@ r27   a3f7666   release 1.3: clean    0.031   -        0.050    0         0     
                 -k signoff-checks
                 handoff beside;
                 signed off
+r28   638c528   release 1.4: clean    0.033   -        0.022    0         0      932,172 um2     r28_release
+      (from     clone, clock trim
+      f4bd94a)  pass and four sizing
+                passes added while
+                it ran, make
+                restarted in the
+                clone; signed off
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

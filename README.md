@@ -19,32 +19,31 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,048 clk_smp per block | 2,048 | r27, bench workload run, `FIGURE block_cycles` |
-| Regeneration loop | at most 288 clk_smp | 70 in all 113 blocks | r27, `make check-loop` |
-| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r27, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.1% and 98.2% | r27, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 4, 102 and 110 shown unreachable under the schedule by SBY proofs (tests/formal); mutant 103, alive after the status change, caught by the registers test's reset sweeps | r27 (r21, r23) |
-| Setup at ss_100C_1v60, routed | no negative slack | +0.031 ns, no endpoint missing | r27 |
-| Hold, removal in every mode and corner | no negative slack | +0.050 ns worst (ff) | r27 |
-| Insertion delay at ss, from the pin | 3.5 ns (clk_smp), 4.0 ns (divided) | 3.537 ns clk_smp (over by 0.037 ns); clk_blk 3.489 ns, clk_eq 3.477 ns; 1.985 ns at tt, 1.308 ns at ff (release 1.2: 3.511 ns; release 1.1: 3.701 ns) | r27, clock reports (r23, r18 and r19 for the earlier releases) |
-| Skew within a domain, across crossings | 0.6 ns | 0.424 ns in clk_smp and in scan mode at ss, 0.319 ns across; 0.258 ns at tt | r27, clock and crossing skew reports |
-| Clock-pin slew at tt | 150 ps | no pin over (worst 111 ps) | r27, sign-off clocks check |
-| Slew and load limits | none over | none over at any corner | r27 |
-| Static IR drop | 3% per rail | 0.05% at 143.4 mW (estimate: SRAMs at 6 mW each) | r27 |
-| Outline | 5:1 at 45% starting utilization | core 5,045.74 x 1,009.12 um, 5.000:1 (the floorplan check measures the core), 44.99%; die 5,065.98 x 1,030.88 um, 4.914:1 | r27, floorplan check |
-| Signal layers | met1 to met4 | met1 to met4 | r27, floorplan check |
-| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r27 |
-| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r27, `make gate-phase` |
-| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r27 |
-| RTL against final netlist | equal | equal (562 of 32,785 points on random cycles) | r27 |
-| Antennas | none | none | r27 |
-| Cells | about 36,000 planned | 89,886 after the first flat synthesis (corrected, specification 15.3); 95,360 synthesized in release 1.3 (release 1.2: 95,166) | r01, r27 |
+| Throughput | 2,048 clk_smp per block | 2,048 | r28, bench workload run, `FIGURE block_cycles` |
+| Regeneration loop | at most 288 clk_smp | 70 in all 113 blocks | r28, `make check-loop` |
+| Bit-exact output against the model | all runs | every bench run on RTL, synthesized and final netlists | r28, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.1% and 98.2% | r28, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 4, 102 and 110 shown unreachable under the schedule by SBY proofs (tests/formal); mutant 103, alive after the status change, caught by the registers test's reset sweeps | r28 (r21, r23) |
+| Setup at ss_100C_1v60, routed | no negative slack | +0.033 ns, no endpoint missing | r28 |
+| Hold, removal in every mode and corner | no negative slack | +0.022 ns worst (ff) | r28 |
+| Insertion delay at ss, from the pin | 3.5 ns (clk_smp), 4.0 ns (divided) | clk_smp 3.460 ns, clk_blk 3.448 ns, clk_eq 3.334 ns; 1.950 ns at tt, 1.295 ns at ff (release 1.3: 3.537 ns; release 1.2: 3.511 ns) | r28, clock reports (r27, r23 for the earlier releases) |
+| Skew within a domain, across crossings | 0.6 ns | 0.416 ns in clk_smp and in scan mode at ss, 0.305 ns across; 0.271 ns at tt | r28, clock and crossing skew reports |
+| Clock-pin slew at tt | 150 ps | no pin over (worst 112 ps) | r28, sign-off clocks check |
+| Slew and load limits | none over | none over at any corner | r28 |
+| Static IR drop | 3% per rail | 0.05% at 144.0 mW (estimate: SRAMs at 6 mW each) | r28 |
+| Outline | 5:1 at 45% starting utilization | core 5,045.74 x 1,009.12 um, 5.000:1 (the floorplan check measures the core), 44.99%; die 5,065.98 x 1,030.88 um, 4.914:1 | r28, floorplan check |
+| Signal layers | met1 to met4 | met1 to met4 | r28, floorplan check |
+| Scan | eight chains, hclk alone | 6 x 1,501 and 1 x 1,498 flops and 195 hclk flops, shift simulated with no SRAM selected | r28 |
+| Phase of clk_eq and clk_blk after reset | as specification 13.3 | as documented in 6 release cases on both netlists | r28, `make gate-phase` |
+| Routing, DRC, LVS | clean | router: no marker; DRC clean (SRAMs as black boxes, density not checked); LVS clean | r28 |
+| RTL against final netlist | equal | equal (558 of 32,785 points on random cycles) | r28 |
+| Antennas | none | none | r28 |
+| Cells | about 36,000 planned | 89,886 after the first flat synthesis (corrected, specification 15.3); 95,360 synthesized since release 1.3; cell area 932,172 um2 | r01, r28 |
 | Symbol error rate, 16-QAM at 23 dB Es/N0 | none set | 2.7e-4, tap error -35.7 dB | `make performance` (model) |
 
-The figures are those of run r27 (release 1.3, commit a3f7666), from a
-clean clone, whose sign-off verdict is **SIGNOFF PASS**. One target of the
-specification stays missed: clk_smp's insertion delay at ss, by 0.037 ns,
-which the project's own clock report checks (listed in signoff/pending).
+The figures are those of run r28 (release 1.4, commit 638c528), from a
+clean clone, whose sign-off verdict is **SIGNOFF PASS**, unless a row names
+another run. Every target of the specification is met.
 
 ## Required tools
 
@@ -110,90 +109,80 @@ clkdlybuf4s50_1.
 | constraints/ | one SDC per mode |
 | flow/ | ORFS synthesis settings and the OpenROAD stages |
 | scripts/ | generators, schedule calculator, floorplan check, clock and crossing reports, trunk stage table, pictures |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, design review |
 | runs/ | runs table, run records, layout picture, the clock tree and the units over the outline (`make pictures`) |
 
 ## Status
 
-**Release 1.3** is commit a3f7666, built, signed off and handed off by run
-r27 from a clean clone with an empty build folder (runs/r27_release.rst):
+**Release 1.4** is commit 638c528, built, signed off and handed off by run
+r28 from a clean clone with an empty build folder (runs/r28_release.rst):
 `make signoff NUM_CORES=14 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` built
-every stage to the GDS in 3 h 44 min and ran the whole sign-off command
-and the own checks; `make -k signoff-checks handoff NUM_CORES=4` ran beside
-the sign-off command in the same clone. Its verdict is **SIGNOFF PASS**:
-29 checks pass, with no pin over slew or load and no net over the
-antenna ratio at any corner. Every own check passes except the clock report
-at ss, which fails on clk_smp's insertion delay, 3.537 ns from the pin
-against 3.5 ns, the one target of the specification that stays missed
-(signoff/pending). Setup at ss is met with 0.031 ns to spare.
+every stage to the GDS, ran the whole sign-off command and the own checks,
+and `make -k signoff-checks handoff NUM_CORES=4` ran beside the sign-off
+command in the same clone. Its verdict is **SIGNOFF PASS**: 29
+checks pass, with no pin over slew or load and no net over the antenna
+ratio at any corner. Every own check passes, the clock reports included:
+clk_smp's insertion at ss is 3.460 ns from the pin against 3.5 ns. Setup at
+ss is met with 0.033 ns to spare and hold with 0.022 ns at ff.
+No target of the specification is missed, and no item is pending.
 
-Release 1.3 measures the first status transfer after a sample-side reset
-from zero, so that a framing discard or a sent block counted right after
-rst_smp_n sets its IRQ_STATUS bit (Stint-FDE interface, section 3); the
-bench's registers test failed without it. Its flow is release 1.2's with
-the changes of run r25: both clock balances aim the latest register of each
-branch, held to 3.20 ns at ss from the pin on the clock tree stage's fitted
-estimates and to 3.40 ns on extracted wires; the ECO setup and resize
-passes repair to a margin of 10 ps; and every incremental route first
-routes whole each net whose square wire end lies on a router worker's edge
-inside a pin of its own net, which removed the DRT-1231 restarts. On
-release 1.3's placement the slowest branch already read 3.538 ns from the
-pin before the balance on extracted wires, so clk_smp's insertion came out
-at 3.537 ns (release 1.2: 3.511 ns).
+The flow trims the clock tree on extracted wires before it balances it: a
+tap whose latest functional register is later than 3.40 ns at ss from the
+pin loses padding buffers, fewest first and never its last, and a branch
+still later loses the clock buffers ahead of its gate (Stint-FDE
+specification, section 16.5). Four sizing passes follow the ECO setup pass,
+each on the extraction of the routing before it; the third puts a repeater
+halfway along a net that stays over slew at its driver's largest size, and
+the third and fourth make no pin swap. Release 1.3 (run r27) was rebuilt
+by this flow rather than changed by an ECO on its database, so no ECO or
+metal-change script for that database exists.
 
 The RTL is frozen at commit 6c3dc4e, with two later changes that a run
 report and a failing test called for (specification, section 1).
 
-Closed at release 1.3: the specification, interface, review and integration
+Closed at release 1.4: the specification, interface, review and integration
 documents; the reference model and its vectors; the RTL at E = 8; the
 testbench (bit-exact against the model, block period 2,048), coverage and
 mutants above their bars; constraints of both modes; the flow from
 synthesis through scan stitching, a spine per band with padded taps and
 the tree, repair, routing, antenna repair in rounds with a connectivity
-check after every incremental route, clock balance on extracted wires, the
-ECO setup, resize, hold and scan-hold passes, and GDS; setup, hold and
-removal in both modes at every corner; slew, load and antennas; skew within
-every domain and across every crossing at every corner; clk_blk and clk_eq
-insertion; clock-pin slew; the rtl comparison; routing with no router
-marker; equivalence, structure, crossings, gate simulation, power, IR drop,
-DRC and LVS passing in sign-off; the crossing skew report; the phase of the
-divided clocks after reset; the scan shift with every SRAM deselected; the
-hand-off views and their read-back; CI in about 15 to 20 minutes (929 s
-locally on a clean clone of a3f7666 with an empty HOME).
+check after every incremental route, the clock trim and balance on
+extracted wires, the ECO setup, sizing, hold and scan-hold passes, and GDS;
+setup, hold and removal in both modes at every corner; slew, load and
+antennas; insertion of all three clocks and skew within every domain and
+across every crossing at every corner; clock-pin slew; the rtl comparison;
+routing with no router marker; equivalence, structure, crossings, gate
+simulation, power, IR drop, DRC and LVS passing in sign-off; the crossing
+skew report; the phase of the divided clocks after reset; the scan shift
+with every SRAM deselected; the hand-off views and their read-back; CI in
+about 12 to 20 minutes (757 s locally on a clean clone of 638c528 with an empty HOME).
 
-Open at release 1.3 (run r27; the row of signoff/pending):
+Known weaknesses, listed in runs/r28_release.rst:
 
-| Miss | Figure at ss | Cause |
-|---|---|---|
-| Insertion delay, own clock report | clk_smp 3.537 ns from the pin against 3.5 (release 1.2: 3.511 ns, release 1.1: 3.701 ns); clk_blk and clk_eq meet 4.0; tt and ff pass | the branch clock_free_north_3_28 of tap north 3 read 3.538 ns from the pin before the clock balance on extracted wires, above the balance's limit of 3.40 ns, while the clock tree stage had held its balance to 3.20 ns on placement estimates; the balance only adds delay; the spine is the fourth tree, after runs r10, r12 and r17 |
+- A tap with one padding buffer whose late branches have no clock buffer
+  ahead of their gates cannot be trimmed. In run r28 two branches of tap
+  north 5 stayed at 3.443 and 3.416 ns from the pin after the trim, over
+  the 3.40 ns balance limit and under the specification's 3.5 ns.
+- The clock tree stage pads the taps on the spine's straight-wire figures
+  up to the latest branch before padding (3.653 ns in run r28) and leaves
+  the branches over its own 3.20 ns limit as they are; only the trim pass
+  after routing takes padding out.
+- The ECO sizing needed four passes in run r28, and the pass count was
+  found in that run: the setup pass's own repair read -0.292 ns once
+  extracted (run r27: +0.030 ns). A later placement may need another pass.
 
-A clean-clone release of 1.3 took 4 h 52 min (17,515 s) in one run: 3 h 44 min at 14
-threads from the clone to the GDS, with nothing beside it, then
-58 min for the sign-off command (3,450 s of it in DRC), with the
-own checks and the hand-off views (1,850 s at 4 threads) beside it, and
-32 min for the own checks of `make signoff` itself. A release run
-is pinned to `make signoff NUM_CORES=14 SIGNOFF_CORES=14
+Run r28 was not one uninterrupted make: the clock trim and sizing passes
+were added while it ran, and make was started again in the same clone five
+times (runs/r28_release.rst, section 1). The stages that make up release
+1.4 took about 3 h 5 min at 14 threads, and the sign-off command 52 min
+(DRC 3,147 s of it). A release run is pinned to `make signoff NUM_CORES=14 SIGNOFF_CORES=14
 SIGNOFF_FLAGS=--record` with nothing beside the flow's stages, since the
-router's results depend on the thread count. A release whose figures come
-from another thread count than its trials' says so in its record.
+router's results depend on the thread count.
 
-Release 1.2 (commit 825f325, run r23) was SIGNOFF PASS with clk_smp's
-insertion at 3.511 ns from the pin, after the spine per band and the
-balance at the taps; it rebuilds from a clean clone checked out at its
-commit with the commands of its own README (runs/r23_release.rst).
-
-Releases 1.1 and 1.0 stay buildable from their commits: a clean clone
-checked out at c705e21 or 64d3238 rebuilds and signs it off with the
-commands of its own README. Release 1.1 (commit c705e21, run r18) was
-SIGNOFF PASS with clk_smp's insertion at 3.701 ns from the pin (3.909 ns as
-its report counted it, through the driving cell of the constraints), after
-an H tree per band (runs/r18_release.rst).
-
-Release 1.0 (commit 64d3238, run r15) was SIGNOFF OPEN, with 332 pins over
-slew, one SRAM output over its load and 9 nets over the antenna ratio, and
-the insertion of all three clocks over its limit (runs/r15_release.rst).
-Release 1.1 gave each band a clock root of its own, fitted the placement
-estimates of clock wires to extraction, repaired slew and load on extracted
-wires in the ECO setup pass and by sizing alone in an ECO resize pass after
-it, and ended every ECO pass with antenna rounds (runs r16 and r17).
+Releases 1.3 (commit a3f7666, run r27), 1.2 (825f325, run r23), 1.1
+(c705e21, run r18) and 1.0 (64d3238, run r15) rebuild from a clean clone
+checked out at their commits with the commands of their own READMEs. Each
+run record gives what that release measured: clk_smp's insertion at ss was
+3.537, 3.511 and 3.701 ns from the pin in releases 1.3, 1.2 and 1.1, and
+release 1.0 was SIGNOFF OPEN (runs/r15_release.rst).
