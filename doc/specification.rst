@@ -974,11 +974,13 @@ mode, where the shift paths and the reset bypass are timed. Case analysis on
 test_mode and scan_en is lifted around each electrical repair, since it hides
 their nets from the repair.
 
-After detailed routing and antenna repair, six ECO passes run on the routed
-database: the clock branches trimmed and then balanced in functional mode at
-ss_100C_1v60, setup and the electrical limits in functional mode at
-ss_100C_1v60, the same again by sizing alone, hold in functional mode at
-ff_n40C_1v95 and hold in scan mode at ff_n40C_1v95. Each reads wires
+After detailed routing and antenna repair, nine ECO passes run on the
+routed database: the clock branches trimmed and then balanced in functional
+mode at ss_100C_1v60; setup and the electrical limits in functional mode at
+ss_100C_1v60; four sizing passes with the same aims at that corner (the resize
+pass, run twice, a third pass that also puts repeaters halfway along long
+nets, and a fourth pass); hold in functional mode at ff_n40C_1v95; and hold
+in scan mode at ff_n40C_1v95. Each reads wires
 extracted in a session of its own, repairs, keeps every cell but the new and
 resized ones in place, and routes again only the nets whose pins changed or
 whose cells moved or abut a moved cell. A pass that finds nothing to repair
@@ -1006,7 +1008,11 @@ estimates also hold for the nets that the setup pass's own repair creates,
 so the resize pass that follows reads the extraction of its routing, sizes
 drivers up and puts a buffer against a driver at its largest size that stays
 over slew, without repair_design and with repair_timing held to sizing, so
-that no long net is timed on estimates. Every pass that
+that no long net is timed on estimates. The resize pass runs twice. A third
+pass also puts a buf_8 halfway between a driver still over slew and its
+loads, and a fourth follows. The third and fourth make no pin swap, since a
+swap moves a net onto a pin that its extracted parasitics do not reach, and
+the fourth sizes to a 50 ps margin. Every pass that
 changes the block ends with rounds of antenna repair of its own (diodes and
 incremental routing, as in the antenna stage), since its cells and wires can
 leave nets over the ratio. The final stage fills the rows on the result of

@@ -12,9 +12,10 @@ scratch timing sessions named in section 2 (one thread each). The folder
 beside the clone held a copy of the locked limits, so the lock check ran.
 
 The clone was taken at commit f4bd94a. The flow changed while the run went
-on, and make was stopped and started again five times in the same clone,
-each time after ``git pull --ff-only``; every stage whose inputs had not
-changed kept its database (the stamps of flow/flow.mk compare contents):
+on, and make was stopped and started again seven times in the same clone,
+each time after ``git pull --ff-only``, eight starts in all; every stage
+whose inputs had not changed kept its database (the stamps of flow/flow.mk
+compare contents). The starts, from the clone's reflog and make's logs:
 
 ==========  ========  ==================================================
 Start       Commit    What ran
@@ -30,15 +31,24 @@ Start       Commit    What ran
                       in the scan-hold pass
 19:06       5fca5fd   third sizing pass as a copy of the others; stopped
                       as it started
-19:08       5a48cde,  third sizing pass with repeaters halfway along
-            3523ced   (no pin over, -0.064 ns), fourth sizing pass
-                      (-0.009 ns), hold, scan hold, final, GDS; the
+19:08       5a48cde   third sizing pass with repeaters halfway along and
+                      pin swaps (no pin over); stopped in the hold pass
+19:18       3523ced   fourth sizing pass with pin swaps (the third pass's
+                      result read -0.064 ns extracted, the fourth's
+                      -0.009 ns), hold, scan hold, final, GDS; the
                       sign-off command failed slack (-0.009 ns at ss) and
                       was stopped
-19:38       c452e8d   fifth sizing pass to a 50 ps margin, hold, scan
-                      hold, final, GDS, the sign-off command and the own
-                      checks
+19:38       c452e8d   fifth sizing pass with pin swaps to a 50 ps margin;
+                      stopped after it, as the hold pass started
+19:48       638c528   third and fourth sizing passes without pin swaps
+                      (from the second pass's result; -0.076 and
+                      +0.033 ns), hold, scan hold, final, GDS, the
+                      sign-off command and the own checks (section 4
+                      says how far they got)
 ==========  ========  ==================================================
+
+The release's databases and reports come from the last start, at the
+release commit 638c528, whose flow has no fifth sizing pass.
 
 Times are UTC on 2026-12-28. Commit 06e54ff holds the trim pass as
 released (5200213) and the specification's description of it; later
@@ -275,9 +285,10 @@ cells, as in release 1.3, and cell area is 932,172 um2 (release 1.3:
 compare points.
 
 The own checks of ``make signoff`` itself, which follow the sign-off
-command in the same make and had already run beside it (section 5), were
-still running when this record was written; their result is not part of
-it.
+command in the same make and had already run beside it (section 5), did
+not finish: the floorplan and scan check passed 12 of 12, and make's log
+ends at 21:03 in the regeneration loop. Their result in that make is not
+part of this record.
 
 5 Own checks
 ============
@@ -349,10 +360,10 @@ change is in the flow, and this run rebuilt the block from a clean clone.
   on the clock tree stage's database (placement estimates, taps north 3,
   south 3 and south 7) and on extracted wires for tap north 3 only; the
   trim was not run on run r27's database.
-- The run was not one uninterrupted make: the flow changed five times while
-  it ran (section 1). A clean clone of 638c528 at 14 threads should give
-  the same databases through the antenna stage, since no stage up to it
-  changed, but that was not run.
+- The run was not one uninterrupted make: the flow changed while it ran
+  and make was started again in the same clone (section 1). A clean clone
+  of 638c528 at 14 threads should give the same databases through the
+  antenna stage, since no stage up to it changed, but that was not run.
 - The planted bad inputs (tests/checks/bad_inputs.sh) were not run again on
   this build; the new trim pass has no planted fault of its own, and its
   check is the clock report, which the plant of a slowed tap already

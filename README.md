@@ -173,10 +173,10 @@ Known weaknesses, listed in runs/r28_release.rst:
   extracted (run r27: +0.030 ns). A later placement may need another pass.
 
 Run r28 was not one uninterrupted make: the clock trim and sizing passes
-were added while it ran, and make was started again in the same clone five
-times (runs/r28_release.rst, section 1). The stages that make up release
-1.4 took about 3 h 5 min at 14 threads, and the sign-off command 52 min
-(DRC 3,147 s of it). A release run is pinned to `make signoff NUM_CORES=14 SIGNOFF_CORES=14
+were added while it ran, and make was started again in the same clone; the
+record lists each start (runs/r28_release.rst, section 1). The stages that
+make up release 1.4 took about 3 h 5 min at 14 threads, and the sign-off
+command 52 min (DRC 3,147 s of it). A release run is pinned to `make signoff NUM_CORES=14 SIGNOFF_CORES=14
 SIGNOFF_FLAGS=--record` with nothing beside the flow's stages, since the
 router's results depend on the thread count.
 
