@@ -27,11 +27,10 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 #  Repair on global-route wires
 # ------------------------------------------------------------------------------
 
-# Incremental routes under the trunk's double width and spacing rule stopped
-# run r17's antenna repair with GRT-0183 (heap underflow in 3D maze routing)
-# on a tap net, and run r22's timing repair with GRT-0229 (an edge usage of
-# 65535). The rule is taken off while the repairs reroute nets and put back
-# for detailed routing.
+# An incremental route under an H trunk's double width and spacing rule
+# stopped an antenna repair with GRT-0183 (heap underflow in 3D maze routing)
+# on a tap net (run r17). A rule is taken off while the repairs reroute nets
+# and put back for detailed routing; the spine has none.
 set rule_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -43,27 +42,39 @@ foreach net [$block getNets] {
 # Routed wires left 2,147 pins over the slew limit and setup 0.52 ns short at
 # ss that placement estimates had not shown (run r09), so repair runs again on
 # the global routes, and the nets it changes are routed again.
+#
+# repair_design and repair_timing keep the global routes of the nets they
+# change up to date through an incremental route of their own, so neither
+# runs inside a global_route -start_incremental bracket: a second bracket
+# would report every change to the router twice, and the usage of an edge
+# under a cell that a repair removes and puts back goes below zero (GRT-0229,
+# an edge usage of 65535). Only the legalization after each repair is
+# bracketed, as in the stock flow. The repairs take the router's congestion
+# settings from grt::set_congestion_iterations and grt::set_allow_congestion.
+#
 # conb_1 beside some cells breaks npc.2 once legalized
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -global_routing
-global_route -start_incremental
+grt::set_congestion_iterations 50
+grt::set_allow_congestion 0
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
 
 # A repair move that leaves a gcell over capacity makes the incremental
-# router reroute the nets around it on every later move, and run r16 stood
-# 2.5 h in this repair, where run r15 took 16 minutes for the whole stage.
-# With overflow allowed during the repair, and 5 overflow iterations a move,
-# the repair took 9 minutes on run r16's database. Overflow left by the
-# repair is resolved at its end. The incremental route could not resolve it
-# after the spine's repair in run r22 (GRT-0116), so the nets are then
-# routed again whole, as at the start of the stage.
+# router reroute the nets around it on every later move: with 50 overflow
+# iterations a move, the timing repair stood 2.5 h (run r16), and with
+# overflow allowed and 5 iterations a move it took 9 minutes. Overflow left
+# by the repair is resolved at the end of the stage, where the nets are
+# routed again whole.
 estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion -congestion_iterations 5
+grt::set_congestion_iterations 5
+grt::set_allow_congestion 1
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+global_route -start_incremental -allow_congestion -congestion_iterations 5
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_timing.rpt
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion_final.rpt
