@@ -43,14 +43,13 @@ foreach net [$block getNets] {
 # ss that placement estimates had not shown (run r09), so repair runs again on
 # the global routes, and the nets it changes are routed again.
 #
-# repair_design and repair_timing keep the global routes of the nets they
-# change up to date through an incremental route of their own, so neither
-# runs inside a global_route -start_incremental bracket: a second bracket
-# would report every change to the router twice, and the usage of an edge
-# under a cell that a repair removes and puts back goes below zero (GRT-0229,
-# an edge usage of 65535). Only the legalization after each repair is
-# bracketed, as in the stock flow. The repairs take the router's congestion
-# settings from grt::set_congestion_iterations and grt::set_allow_congestion.
+# repair_design and repair_timing route the nets they change again through
+# incremental global routes of their own, so only the legalization after each
+# repair is bracketed with global_route -start_incremental, as in the stock
+# flow. With a repair inside a further bracket, the stage has stopped with
+# GRT-0229 (an edge's usage read 65535, below zero), and the same database
+# passed without it. The repairs take the router's congestion settings from
+# grt::set_congestion_iterations and grt::set_allow_congestion.
 #
 # conb_1 beside some cells breaks npc.2 once legalized
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
