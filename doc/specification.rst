@@ -1009,7 +1009,13 @@ Ahead of its repair, the setup pass sizes up, a step at a time and at
 most three steps, the driver of every signal net over slew or load on the
 extracted wires, and puts a buffer against every SRAM output over its load,
 since repair_design times the nets that it changes on placement estimates,
-which fall short of a long net's routed wire. The nets that the setup
+which fall short of a long net's routed wire. In each step the SRAM outputs
+are buffered before any driver is sized, and the changed nets are timed
+again before repair_design runs: once parasitics are estimated, every direct
+edit of the database (a cell sized with replace_cell, a cell or connection
+made in the database) leaves its nets marked for estimating again, and the
+resizer's next netlist change stops with EST-0104 while any net is so
+marked. The nets that the setup
 pass's own repair creates are timed on such estimates too, so the resize
 pass that follows reads the extraction of its routing, sizes drivers up and
 puts a buffer against a driver at its largest size that stays over slew,

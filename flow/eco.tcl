@@ -167,6 +167,16 @@ proc stronger_master {master} {
   return ""
 }
 
+# Once the extraction is read, the estimator follows every edit of the
+# database for the rest of the session: replace_cell, global_connect and
+# the odb's own edits leave the nets that they touch marked for estimating
+# again, and the next resizer command that changes the netlist
+# (insert_buffer, repair_design, repair_timing) stops with EST-0104 while
+# any net is so marked. A resizer command estimates its own changes as it
+# makes them and leaves nothing marked. So a step first buffers the SRAM
+# outputs, then joins the buffers' supplies and sizes the other drivers, and
+# the caller times the changed nets again (estimate_changed_nets) before it
+# calls the resizer.
 proc electrical_repair {} {
   set sized 0
   set buffered 0
@@ -184,21 +194,28 @@ proc electrical_repair {} {
       }
     }
     set changed 0
+    set buffers {}
+    if {$step == 0} {
+      dict for {name entry} $drivers {
+        lassign $entry iterm net
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend buffers [sram_output_buffer $iterm $net]
+        }
+      }
+    }
+    if {[llength $buffers]} {
+      # supplies first, since global_connect skips a cell that is kept
+      global_connect
+      foreach buffer $buffers {
+        $buffer setDoNotTouch 1
+      }
+      incr buffered [llength $buffers]
+      incr changed [llength $buffers]
+    }
     dict for {name entry} $drivers {
       lassign $entry iterm net
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        if {$step == 0} {
-          # supplies first, since global_connect skips a cell that is kept
-          set buffer [sram_output_buffer $iterm $net]
-          global_connect
-          $buffer setDoNotTouch 1
-          incr buffered
-          incr changed
-        }
-        continue
-      }
-      if {[$inst isDoNotTouch]} continue
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
       set master [stronger_master [$inst getMaster]]
       if {$master eq ""} continue
       replace_cell $name [$master getName]
@@ -265,7 +282,7 @@ if {$eco_repair eq "setup"} {
   # at a time while the pin stays over, and an SRAM output over its load gets
   # a buffer against the pin (flow/sram_buffers.tcl).
   electrical_repair
-  # global_connect joins an SRAM output buffer's supply pins directly
+  # the sized drivers and the buffers' supplies were edited directly
   estimate_changed_nets
   # Case analysis hides the test inputs from repair, so it is lifted around
   # repair_design.
