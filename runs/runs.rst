@@ -133,4 +133,10 @@ r31   05a2908   clean clone, make     0.098   -        0.034    0         0     
                 defaults (6 and 8
                 threads); own checks
                 beside; signed off
+r32   a664148   clean clone, make     -0.475  -        0.161    0         0      -               r32_eco_order
+                signoff at the
+                defaults; reached
+                the ECO setup pass
+                when recorded (GR
+                figures)
 ====  ========  ====================  ======  =======  =======  ========  =====  ==============  ======================

@@ -129,6 +129,17 @@ specification is missed, and no item is pending. The table's figures are
 that run's unless a row names another. The routed picture is
 run r31's (scripts/layout_picture.py on its final DEF).
 
+Commit a664148, after run r31, changes the order of the ECO setup and
+sizing passes' electrical step: it buffers the SRAM outputs over their load
+before it sizes any other driver (Stint-FDE specification, section 16.5).
+At 56d8b4a, a clean build whose extraction put an SRAM output over its load
+stopped in the ECO setup pass with EST-0104 and made no netlist, GDS or
+sign-off; on this machine the same stop was reproduced with one SRAM pin
+planted, and with the change the pass repaired on (runs/r32_eco_order.rst).
+No complete build of a664148 is recorded yet: run r32, a clean clone at the
+Makefile's defaults, had reached the ECO setup pass when this was written,
+so the status and figures above remain run r31's, of 05a2908.
+
 Two changes since release 1.4 make a clean checkout build at make's
 defaults. The global route stage runs repair_design and repair_timing
 outside any incremental global route bracket and brackets only the
@@ -195,6 +206,9 @@ record is named:
   pass's session); the clock report of the final layout puts clk_eq's
   latest register at 3.426 ns from the pin, under the 4.0 ns limit of the
   divided clocks.
+- The ECO electrical step's SRAM output buffer has run on this block only
+  with a planted pin (runs/r32_eco_order.rst, section 4); no placement
+  built here had an SRAM output over its load after routing.
 - A tap with one padding buffer whose late branches have no clock buffer
   ahead of their gates cannot be trimmed (runs/r28_release.rst).
 - The clock tree stage pads the taps on the spine's straight-wire figures
